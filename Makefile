@@ -13,7 +13,7 @@ JOBS ?= 12
 .PHONY: all cases model-check lint bench mutants early ci signoff clean
 
 # Every result from the committed files
-all: lane-gds lane-abstract top-place
+all: lane-gds lane-abstract top-gds
 
 # Test inputs from the reference model, and the check that the committed ones are current
 cases:

@@ -95,11 +95,25 @@ set_max_delay 1017 -ignore_clock_latency -from $response_launch -to $response_ca
 set_false_path -hold -from $response_launch -to $response_capture
 
 # Scan ports
-# The tester's timing of shift mode, so that every port has its delay
-set_input_delay {*}$vclk_outside -max 2000 [get_ports scan_in*]
-set_input_delay {*}$vclk_outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$vclk_outside -max 2000 [get_ports scan_out*]
-set_output_delay {*}$vclk_outside -min 0 [get_ports scan_out*]
+# The tester's timing of shift mode, so that every port has its delay. The last chain holds the hclk
+# flops and is timed against hclk.
+set hclk_chain [expr {[llength [get_ports scan_in*]] - 1}]
+set hclk_scan_in [get_ports [format {scan_in[%d]} $hclk_chain]]
+set hclk_scan_out [get_ports [format {scan_out[%d]} $hclk_chain]]
+set vclk_scan_in {}
+set vclk_scan_out {}
+for {set chain 0} {$chain < $hclk_chain} {incr chain} {
+    lappend vclk_scan_in [get_ports [format {scan_in[%d]} $chain]]
+    lappend vclk_scan_out [get_ports [format {scan_out[%d]} $chain]]
+}
+set_input_delay {*}$vclk_outside -max 2000 $vclk_scan_in
+set_input_delay {*}$vclk_outside -min 0 $vclk_scan_in
+set_output_delay {*}$vclk_outside -max 2000 $vclk_scan_out
+set_output_delay {*}$vclk_outside -min 0 $vclk_scan_out
+set_input_delay {*}$hclk_outside -max 2000 $hclk_scan_in
+set_input_delay {*}$hclk_outside -min 0 $hclk_scan_in
+set_output_delay {*}$hclk_outside -max 2000 $hclk_scan_out
+set_output_delay {*}$hclk_outside -min 0 $hclk_scan_out
 # Scan data moves only in shift mode, which times these ports, and scan_en is held low here.
 set_false_path -from [get_ports scan_in*]
 # Scan outputs carry no functional data, as for scan_in

@@ -10,7 +10,8 @@ Placement and pins
 ------------------
 
 The west edge carries the ops, load and store ports in the core's sample order, samples 0 to 15 from
-south to north with I before Q, and the ops port, vrst_n and vclk at its north end. The core's pins
+south to north with I before Q. vclk, ld_valid, st_valid and st_ready sit between sample 7 and
+sample 8 in the middle of the edge, and the ops port and vrst_n at its north end. The core's pins
 must follow the same order, because the block has no room to cross 1,079 wires inside itself. The
 north edge carries AHB-Lite in its west part and the scan ports in its east part. Nothing is pinned on
 the south or east edge.
@@ -76,8 +77,12 @@ and 5% OCV. Inputs are driven by BUFx2_ASAP7_75t_R.
      - 2.0 ns
      - 10 fF
 
-The minimum delay is 0 on every port. The block's port registers are clocked within a few tens of
-picoseconds of the mean vclk arrival, and the core's side must meet hold against that mean.
+The delays count from the mean vclk arrival at the block's registers, not from the vclk pin, and the
+minimum delay is 0 on every port. Every register of the block, the lanes' included, is balanced to one
+latency behind the vclk pin (the latency at each corner is in the run records of the final layout),
+and the port registers are clocked within 5% of the period of that mean. The core's registers that
+face the block must be clocked at the same latency, so that the budgets above hold at the core's side
+too.
 
 Power
 -----

@@ -61,8 +61,9 @@ Units
    * - ``u_west_port``
      - ``vpu_west_port``
      - The load registers (512 bits and the valid) and the six-entry store queue, one slice per
-       sample along the west edge. The queue is a shift queue, and its head entry drives st_valid and
-       st_data from flops.
+       sample along the west edge. The queue is a circular buffer in every slice, with the slice's own
+       copy of the read and write pointers and the occupancy. st_valid comes from a flop, and each
+       slice's st_data from a six-way selection of its entries by its read pointer.
    * - ``u_ahb``
      - ``vpu_ahb_slave``
      - The AHB-Lite slave on hclk, with ID, the local decode of size, alignment and unmapped
@@ -167,7 +168,7 @@ Memories
    * - Store queue
      - west strip
      - 6 x 512 flops
-     - A shift queue. The depth follows from the credit round trip (see Budgets).
+     - A circular buffer in each slice. The depth follows from the credit round trip (see Budgets).
 
 A vclk reset keeps the twiddle SRAM contents and leaves the register bank undefined until written. The
 SRAM contents do not survive scan shift, because the clock gates open with scan_en while the macro
@@ -236,7 +237,7 @@ The die is a rectangle 1.8 times as tall as it is wide, with its long west edge 
 lanes stand in two columns of four rows. Row r, counted from the south, holds lane 2r in the west column
 in orientation R0 and lane 2r+1 in the east column in orientation MY, so the west edge beside row r
 carries exactly samples 4r to 4r+3, the samples of that row. A vertical spine between the columns holds
-the crossbar, the op broadcast, the twiddle access bus and the vclk trunk. Mirroring turns the inner
+the crossbar, the op broadcast, the twiddle access bus and the vclk H across the rows. Mirroring turns the inner
 edge of every lane toward the spine. A strip along the west edge holds the load registers and the store
 queue next to their pins. The north region holds the decode and dispatcher near the ops pins, the
 pattern table, the AHB slave, the crossing and the reset synchronizers.
@@ -277,19 +278,25 @@ the lane abstract by the rule below, and the new outline is not final yet.
   1,250 + 937 + 703 = 2,890 tracks in 45 um. The spine carries the 512 xbo_data bits past every row,
   at most 512 tw_rdata bits toward the north region and about 130 broadcast bits of ``ctl_`` and
   ``tw_``, about 1,150 wires or 40% of the tracks, before the crossbar cells.
-* West strip. On the first numbers the strip is 10 x 404 um = 4,040 um². Its 3,584 flops (3,072 in the
-  store queue and 512 in the load registers) take 3,584 x 0.36 = 1,300 um² as scan flops, 32% of the
-  strip before the shift multiplexers, the port buffers and the hold buffers of the load inputs.
+* West strip. On the first numbers the strip is 10 x 404 um = 4,040 um². Its 3,584 data flops (3,072
+  in the store queue and 512 in the load registers) and 96 pointer flops take 3,680 x 0.36 = 1,325 um²
+  as scan flops, 33% of the strip before the 512 six-way read selections, the port buffers and the hold
+  buffers of the load inputs.
 
 Pins
 ~~~~
 
 The west edge carries, from south to north, for each sample s from 0 to 15: ld_data I, ld_data Q,
-st_data I and st_data Q, each from bit 0 up. Then follow ld_valid, st_valid, st_ready, ops_valid,
-ops_ready, ops_data from bit 0 up, vrst_n and vclk. Each row with its channel takes the 256 pins of its
-four samples, one every eight M4 tracks (0.384 um), which is 98.3 um beside a row pitch of one lane
-height and a channel. The 55 control pins at the north end sit beside the north region, one every six
-M4 tracks (0.288 um), next to the dispatcher.
+st_data I and st_data Q, each from bit 0 up. Between sample 7 and sample 8, in the middle of the edge,
+sit vclk, ld_valid, st_valid and st_ready, four M4 tracks apart. ops_valid, ops_ready, ops_data from
+bit 0 up and vrst_n follow at the north end. Each row with its channel takes the 256 pins of its four
+samples, one every nine M4 tracks (0.432 um). The 51 control pins at the north end sit beside the north
+region, one every six M4 tracks (0.288 um), next to the dispatcher.
+
+The clock and the two handshake inputs stand in the middle because they reach the whole strip:
+ld_valid enables the load-register clock gate of each of the 16 slices, and st_ready moves the read
+pointer and occupancy of each slice, all in the same cycle, along a strip of about 440 um. From the middle no slice is more than about 230 um away. Both also reach the dispatcher
+in the north region, about 240 um from the pin, which is the longest of these paths.
 
 The north edge carries AHB-Lite (116 pins) in its west part, next to the slave, and scan (44 pins) in
 its east part. Each lane has 128 pins on its north edge and about 320 on its inner edge.
@@ -298,13 +305,32 @@ its east part. Each lane has 128 pins on its north edge and about 320 on its inn
 Clock, power and scan structure
 -------------------------------
 
-The vclk tree is built, not left to defaults. A trunk runs from the vclk pin at the northwest corner to
-the head of the spine and down it, with a tap at each row that feeds the clock pins of both lanes. Each
-lane has its own tree, and the top tree is balanced against the insertion delay of the lane from its
-Liberty view. The crossbar flops hang on the spine taps beside their lanes. The west-port registers
-are not fed through the spine. They get an early branch of their own, running straight down the strip
-from the vclk pin, with a maximum latency at SS (see Store output budget). hclk stays in the north
-region. Flat timing across both levels checks the result.
+The vclk tree is built, not left to defaults, and every register of the unit is clocked at one common
+latency, the lanes' included. Port budgets count from the mean clock arrival at the registers, so the
+core's registers that face the unit must be clocked at that latency too. What the latency does cost is
+on-chip variation: with 5% derates a path between the strip or the north region and a lane, which
+share only the root buffer, loses about a tenth of the latency, so the tree is kept shallow. The
+balance is made at SS, and hold repair at FF takes up what the corners move apart.
+
+A root buffer beside the vclk pin, in the middle of the west edge, drives three branches:
+
+* a trunk east through the channel above row 1 to the middle of the spine, then an H across the rows:
+  one branch a row pitch up and one a row pitch down, each with a repeater halfway, each ending
+  between two rows and feeding the taps of both rows half a pitch away. Every lane clock pin thus sits
+  behind the same buffers and the same length of wire, whatever its row. Each tap feeds the clock
+  pins of both lanes of its row and the root of that row's spine registers;
+* a chain up the strip and one down it, with a node in the middle of each strip segment (about half
+  a row) that feeds the segment's root;
+* from the top of the strip's chain, a branch into the north region.
+
+Each lane has its own tree. The common target is the mean arrival at the lane clock pins plus the lane's
+mean insertion delay from its slow Liberty view. Each top branch root (strip segment, north region,
+spine row) is delayed until its latest branch is within a delay step of the target, and then each
+branch below it is levelled to the target. If a top branch were later than the lanes by nature, the
+lanes would be delayed at their taps instead. A clock gate that clocks a few dozen registers drives
+them directly as an upsized gate, so that it is clocked only its own delay ahead of them; a gate with
+more registers gets a tree of its own. hclk stays in the north region. Flat timing across both levels
+checks the result.
 
 Each lane has M1 and M2 rails, M5 and M6 straps and its supply pins on M6. The top level has M8 and M9
 straps, reaches the lane pins on M6 through M7 vias, and uses rails and M5 and M6 straps in its cell
@@ -329,8 +355,8 @@ Store queue depth
 ~~~~~~~~~~~~~~~~~
 
 With a store in every op and st_ready high, the store of the op at edge 0 takes its credit at edge 0,
-is written into the queue at edge 3 and leaves at edge 4, because the head entry of the shift queue
-drives the port from its flops. The returned credit is seen by ops_ready two edges later, so it can
+is written into the queue at edge 3 and leaves at edge 4, because the written entry is at the head
+of the queue and drives the port through the slice's read selection. The returned credit is seen by ops_ready two edges later, so it can
 serve an op transferred at edge 6. The ops at edges 0 to 5 then hold credits at the same time, which is
 six credits. A queue of six entries therefore keeps one op per cycle, and when st_ready is low the
 credits run out and ops_ready falls before the queue can overflow. The testbench measured 1.000 store
@@ -448,26 +474,25 @@ stores). Flat timing across both levels, at both corners, is the proof.
 Store output budget
 ~~~~~~~~~~~~~~~~~~~
 
-A store output has 1,017 - 510 - 30 = 477 ps from the edge at the vclk pin to st_data at its pin at SS,
-clock latency included. A strip clock taken from the spine would run about 630 um (120 um to the head of
-the spine, 400 um down it and 110 um back through a channel), about 315 ps at an estimated 0.5 ps/um for
-buffered wire at SS. A local tree of about 60 ps and the head flop and port buffer of about 120 ps would
-bring it to about 495 ps before OCV, over the budget, and balancing would give the northern slices the
-same latency.
+A store output has 1,017 - 510 - 30 = 477 ps at SS from the mean clock arrival at the registers to
+st_data at its pin. The path runs from a slice's read pointer through the selection of its six entries
+(three levels of multiplexing) and the port buffer, about 200 ps at SS, well inside the budget provided
+the strip is clocked at the common latency (the port-skew target holds the strip's registers within 5%
+of the period of the mean).
 
-The west-port registers therefore get their own early branch straight down the strip from the vclk
-pin, about 420 um or 210 ps to the southern end. Their clock latency is held to at most 300 ps at SS,
-which leaves 477 - 300 - 120 = 57 ps for OCV on a path of about 420 ps (about 21 ps at 5%). The head
-flop of the shift queue drives its st_data pin, and st_ready reaches only the clock-gate enables of the
-entries, so no selection sits in the output path.
+The harder paths are the handshakes, which arrive 510 ps after the edge. A pop needs st_valid, whose
+flop is the one occupancy count of the queue and sits at the port. st_ready reaches only the three
+read-pointer flops of each slice (48 flops), through an AND with st_valid and a multiplexer, and ld_valid the
+clock-gate enable of each slice's load registers, about 230 um each way from the middle pin. A
+clock-gate enable costs the gate's setup and its lead over its registers (together about 150 ps at
+SS), which is why st_ready reaches no gate. An earlier queue that shifted its entries had st_ready on
+all 96 entry gates, and missed setup at SS by 206 ps after the clock tree. The entry gates are enabled
+by the dispatcher's capture flop and the slice's write pointer, a full cycle from flops.
 
-These registers are then early against the lanes, whose clock comes down the trunk and through the lane
-trees. For stores the skew takes time from the path between the lane pin and the queue, and it has to
-fit inside the 400 ps st_data budget. For loads it lets data reach a lane pin before the lane's clock
-edge, which breaks the minimum budget of 0 unless the top adds delay on the ld_data wires, so the load
-paths are a hold fix at the top that flat timing at SS and FF checks. The load inputs of the die also
-have a minimum external delay of 0, so every load input pin needs hold delay of about the strip
-latency as well, which is one more reason to keep that branch short.
+Between the levels the strip and the lanes are clocked at the common latency, so ld_data and st_data
+across the row channels see only the residual skew of the balance, which the lane budgets of 400 ps
+cover. Load inputs of the die have a minimum external delay of 0 against the same mean, so they need
+only the hold delay of the residual skew.
 
 Targets
 ~~~~~~~

@@ -100,7 +100,10 @@ west_order = []
 for sample in range(16):
     west_order += [f"ld_data[{32 * sample + bit}]" for bit in range(32)]
     west_order += [f"st_data[{32 * sample + bit}]" for bit in range(32)]
-west_order += ["ld_valid", "st_valid", "st_ready", "ops_valid", "ops_ready", *bits("ops_data", 48), "vrst_n", "vclk"]
+    # the clock and the load and store handshakes sit between sample 7 and sample 8
+    if sample == 7:
+        west_order += ["vclk", "ld_valid", "st_valid", "st_ready"]
+west_order += ["ops_valid", "ops_ready", *bits("ops_data", 48), "vrst_n"]
 ahb = ["hclk", "hrst_n"] + sorted(b.getName() for b in block.getBTerms() if b.getName().startswith("ahb_"))
 scan = sorted(b.getName() for b in block.getBTerms() if b.getName().startswith("scan_"))
 

@@ -146,12 +146,32 @@ top-grt: top-cts
 	  --set SETUP_MARGIN=$(TOP_SETUP_MARGIN) --set HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
 	  -- $(TOP_BACKEND_OPENROAD) flow/top/grt.tcl
 
+# Detailed routing is most of the back end's time, so it gets eight threads of its own.
+TOP_ROUTE_THREADS ?= 8
+TOP_ROUTE_TASKSET ?= taskset -c 0-7
+
 top-route: top-grt
 	$(TOP_STAGE) --name top_route --output $(TOP_DIR)/5_2_route.odb --log $(TOP_DIR)/logs/5_2_route.log \
 	  --inputs flow/top/route.tcl $(TOP_COMMON) $(TOP_DIR)/5_1_grt.odb \
-	  $(TOP_BASE_SETTINGS) --set INPUT=$(TOP_DIR)/5_1_grt.odb --set OUTPUT=$(TOP_DIR)/5_2_route.odb \
-	  --set REPORT_DIR=$(TOP_DIR)/reports \
-	  -- $(TOP_BACKEND_OPENROAD) flow/top/route.tcl
+	  $(TOP_BASE_SETTINGS) --set THREADS=$(TOP_ROUTE_THREADS) \
+	  --set INPUT=$(TOP_DIR)/5_1_grt.odb --set OUTPUT=$(TOP_DIR)/5_2_route.odb --set REPORT_DIR=$(TOP_DIR)/reports \
+	  -- $(TOP_ROUTE_TASKSET) openroad -no_init -exit flow/top/route.tcl
+
+# Timing ECO on the routed database, against its own extraction
+top-extract: top-route
+	$(TOP_STAGE) --name top_extract --output $(TOP_DIR)/5_2_route.spef --log $(TOP_DIR)/logs/5_2_extract.log \
+	  --inputs flow/top/extract.tcl $(TOP_COMMON) $(TOP_DIR)/5_2_route.odb $(TOP_RCX_RULES) \
+	  $(TOP_BASE_SETTINGS) --set INPUT=$(TOP_DIR)/5_2_route.odb --set OUTPUT=$(TOP_DIR)/5_2_route.spef \
+	  --set RCX_RULES=$(TOP_RCX_RULES) \
+	  -- $(TOP_BACKEND_OPENROAD) flow/top/extract.tcl
+
+top-eco: top-extract
+	$(TOP_STAGE) --name top_eco --output $(TOP_DIR)/5_3_eco.odb --log $(TOP_DIR)/logs/5_3_eco.log \
+	  --inputs flow/top/eco.tcl $(TOP_CORNER_INPUTS) $(TOP_DIR)/5_2_route.odb $(TOP_DIR)/5_2_route.spef \
+	  $(TOP_BASE_SETTINGS) $(TOP_CORNER_SETTINGS) --set THREADS=$(TOP_ROUTE_THREADS) \
+	  --set INPUT=$(TOP_DIR)/5_2_route.odb --set SPEF=$(TOP_DIR)/5_2_route.spef --set OUTPUT=$(TOP_DIR)/5_3_eco.odb \
+	  --set SETUP_MARGIN=$(TOP_SETUP_MARGIN) --set HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
+	  -- $(TOP_ROUTE_TASKSET) openroad -no_init -exit flow/top/eco.tcl
 
 # Fill, final views and GDS
 TOP_FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
@@ -159,11 +179,11 @@ TOP_RCX_RULES = $(ASAP7)/rcx_patterns.rules
 TOP_GDS_FILES = $(ASAP7)/gds/asap7sc7p5t_28_R_220121a.gds $(ASAP7)/gds/asap7sc7p5t_28_L_220121a.gds
 TOP_LANE_GDS ?= build/vpu_lane/6_final.gds
 
-top-final: top-route
+top-final: top-eco
 	$(TOP_STAGE) --name top_final --output $(TOP_DIR)/6_final.odb --output $(TOP_DIR)/6_final.def \
 	  --output $(TOP_DIR)/6_final.v --output $(TOP_DIR)/6_final.spef --log $(TOP_DIR)/logs/6_final.log \
-	  --inputs flow/top/final.tcl $(TOP_CORNER_INPUTS) $(TOP_DIR)/5_2_route.odb $(TOP_RCX_RULES) \
-	  $(TOP_BASE_SETTINGS) $(TOP_CORNER_SETTINGS) --set INPUT=$(TOP_DIR)/5_2_route.odb \
+	  --inputs flow/top/final.tcl $(TOP_CORNER_INPUTS) $(TOP_DIR)/5_3_eco.odb $(TOP_RCX_RULES) \
+	  $(TOP_BASE_SETTINGS) $(TOP_CORNER_SETTINGS) --set INPUT=$(TOP_DIR)/5_3_eco.odb \
 	  --set OUTPUT=$(TOP_DIR)/6_final.odb --set DEF=$(TOP_DIR)/6_final.def --set NETLIST=$(TOP_DIR)/6_final.v \
 	  --set SPEF=$(TOP_DIR)/6_final.spef --set 'FILL_CELLS=$(TOP_FILL_CELLS)' --set RCX_RULES=$(TOP_RCX_RULES) \
 	  -- $(TOP_BACKEND_OPENROAD) flow/top/final.tcl

@@ -1,8 +1,10 @@
 // Load registers and store queue along the west edge, one slice per sample slot.
 // Load data is held at its transfer edge and drives the lanes' ld_data pins. The
-// store queue is a six-entry shift queue whose entry 0 drives st_valid and st_data,
-// filled from the lanes' st_data under the dispatcher's capture enable. Every
-// store that leaves returns its credit to the dispatcher one edge later.
+// store queue is a six-entry circular buffer in every slice, filled from the lanes'
+// st_data under the dispatcher's capture enable and read out at its head. Each slice
+// keeps its own copy of the read and write pointers, so st_ready reaches only the
+// read pointer of every slice and never a clock-gate enable. Every store that leaves
+// returns its credit to the dispatcher one edge later.
 module vpu_west_port (
   input  logic             vclk,
   input  logic             rst_n,
@@ -22,50 +24,32 @@ module vpu_west_port (
 
   localparam int ENTRIES = 6;
 
-  // Queue occupancy
-  // valid_q is a thermometer, entry e holds a store when valid_q[e] is set.
-  logic [ENTRIES-1:0] valid_q;
-  logic [ENTRIES-1:0] valid_above;
-  logic [ENTRIES-1:0] valid_below;
-  logic               push;
-  logic               pop;
-  logic [ENTRIES-1:0] entry_load;
-  logic [ENTRIES-1:0] entry_shift;
-  logic [ENTRIES-1:0] valid_next;
-  logic               credit_return_q;
+  // Queue state at the port
+  logic       push;
+  logic [2:0] count_q;
+  logic       pop;
+  logic [2:0] count_next;
+  logic       valid_q;
+  logic       credit_return_q;
 
   assign push = rst_n & st_capture;
-  assign pop = valid_q[0] & st_ready;
-
-  // Occupancy of the neighbours of each entry
-  assign valid_above = {1'b0, valid_q[ENTRIES-1:1]};
-  assign valid_below = {valid_q[ENTRIES-2:0], 1'b1};
-
-  // An entry takes the one above it while the queue moves, otherwise the new store.
-  // The data select is a flop so that st_ready reaches only the gate enables.
-  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_control
-    logic is_last;
-    logic is_free_head;
-
-    assign is_last = valid_q[entry] & ~valid_above[entry];
-    assign is_free_head = ~valid_q[entry] & valid_below[entry];
-    assign entry_shift[entry] = valid_above[entry];
-    assign entry_load[entry] = (pop & valid_above[entry]) | (push & (pop ? is_last : is_free_head));
-    assign valid_next[entry] = pop ? (valid_above[entry] | (push & is_last)) : (valid_q[entry] | (push & is_free_head));
-  end
+  assign pop = valid_q & st_ready;
+  assign count_next = count_q + {2'b00, push} - {2'b00, pop};
 
   always_ff @(posedge vclk) begin
     if (!rst_n) begin
-      valid_q <= '0;
+      count_q <= '0;
+      valid_q <= 1'b0;
       credit_return_q <= 1'b0;
     end
     else begin
-      valid_q <= valid_next;
+      count_q <= count_next;
+      valid_q <= count_next != 3'd0;
       credit_return_q <= pop;
     end
   end
 
-  assign st_valid = valid_q[0];
+  assign st_valid = valid_q;
   assign st_credit_return = credit_return_q;
 
   // Sample slots
@@ -74,6 +58,10 @@ module vpu_west_port (
     logic [31:0]              load_q;
     logic                     load_clk;
     logic [ENTRIES-1:0][31:0] entry_data;
+    logic [2:0]               read_q;
+    logic [2:0]               write_q;
+    logic                     slot_pop;
+    logic [31:0]              head_data;
 
     assign store_in = lane_st_data[slot/2][32*(slot%2) +: 32];
 
@@ -90,36 +78,55 @@ module vpu_west_port (
 
     assign lane_ld_data[slot/2][32*(slot%2) +: 32] = load_q;
 
+    // Pointers of this slice
+    // Every slice holds equal copies, kept apart so that each stays next to its own entries.
+    assign slot_pop = valid_q & st_ready;
+
+    (* keep *)
+    always_ff @(posedge vclk) begin
+      if (!rst_n) begin
+        read_q <= '0;
+        write_q <= '0;
+      end
+      else begin
+        if (slot_pop) begin
+          read_q <= (read_q == 3'(ENTRIES - 1)) ? 3'd0 : read_q + 3'd1;
+        end
+        if (push) begin
+          write_q <= (write_q == 3'(ENTRIES - 1)) ? 3'd0 : write_q + 3'd1;
+        end
+      end
+    end
+
     for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
       logic        entry_clk;
       logic [31:0] entry_q;
 
       vpu_clock_gate u_entry_gate (
         .clk       (vclk),
-        .enable    (entry_load[entry]),
+        .enable    (push && write_q == 3'(entry)),
         .test_en   (scan_en),
         .gated_clk (entry_clk)
       );
 
-      if (entry == ENTRIES - 1) begin : g_top
-        always_ff @(posedge entry_clk) begin
-          entry_q <= store_in;
-        end
-      end
-      else begin : g_lower
-        always_ff @(posedge entry_clk) begin
-          entry_q <= entry_shift[entry] ? entry_data[entry+1] : store_in;
-        end
+      always_ff @(posedge entry_clk) begin
+        entry_q <= store_in;
       end
 
       assign entry_data[entry] = entry_q;
     end
 
-    assign st_data[32*slot +: 32] = entry_data[0];
+    // Head of the slice
+    always_comb begin
+      head_data = entry_data[0];
+      for (int entry = 1; entry < ENTRIES; entry++) begin
+        if (read_q == 3'(entry)) begin
+          head_data = entry_data[entry];
+        end
+      end
+    end
+
+    assign st_data[32*slot +: 32] = head_data;
   end
-
-  logic unused_shift;
-
-  assign unused_shift = entry_shift[ENTRIES-1];
 
 endmodule

@@ -90,3 +90,42 @@ input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.req", "u_cdc.ack", "u_cdc.in_reset"]
+reason = "host request and acknowledge toggles, and the vclk reset state, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.req_write", "u_cdc.req_offset", "u_cdc.req_wdata", "u_cdc.resp_rdata", "u_cdc.resp_error"]
+reason = "held bundles, loaded only while request and acknowledge are idle and read two edges after the synchronized toggle"
+
+[[crossing]]
+scheme = "reset"
+from = ["vrst_n", "hrst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, synchronized in assertion and release by two plain flops"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_lane*.scan_in"]
+modes = ["func"]
+reason = "scan data moves only in shift mode; in the functional mode the lanes' scan multiplexers hold their functional inputs"
+
+# Inputs that the specification leaves unread
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[16]", "ahb_haddr[17]", "ahb_haddr[18]", "ahb_haddr[19]", "ahb_haddr[20]", "ahb_haddr[21]",
+         "ahb_haddr[22]", "ahb_haddr[23]", "ahb_haddr[24]", "ahb_haddr[25]", "ahb_haddr[26]", "ahb_haddr[27]",
+         "ahb_haddr[28]", "ahb_haddr[29]", "ahb_haddr[30]", "ahb_haddr[31]", "ahb_hburst", "ahb_hprot",
+         "ahb_hmastlock", "ahb_htrans[0]"]
+reason = "the bus decoder that drives ahb_hsel decodes the upper address; bursts, protection, locking and SEQ against NONSEQ change nothing in a register slave"
+
+[[allow]]
+what = "unread_input"
+names = ["ops_data[0]", "ops_data[1]", "ops_data[2]", "ops_data[3]", "ops_data[4]", "ops_data[5]", "ops_data[26]",
+         "ops_data[27]"]
+reason = "reserved bits of the op word, and imm bits 10 and 11, which no opcode reads"

@@ -3,9 +3,24 @@
 # which levels everything below a port to the latest branch, this works on one net and can aim at a given
 # latency, so the strip, the north region and each crossbar row get targets of their own.
 
+# Branches as flow/clock_balance.tcl gives them, plus each register hung straight on the net
+proc top_branches {net} {
+    set branches [clock_branches $net]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set master [[[$iterm getInst] getMaster] getName]
+        if {![string match BUF* $master] && ![string match ICG* $master]} {
+            lappend branches $iterm [list $iterm]
+        }
+    }
+    return $branches
+}
+
 proc mean_below {net} {
     set leaves {}
-    foreach {entry branch_leaves} [clock_branches $net] {
+    foreach {entry branch_leaves} [top_branches $net] {
         lappend leaves {*}$branch_leaves
     }
     return [mean_arrival $leaves]
@@ -13,7 +28,7 @@ proc mean_below {net} {
 
 proc latest_below {net} {
     set latest {}
-    foreach {entry leaves} [clock_branches $net] {
+    foreach {entry leaves} [top_branches $net] {
         lappend latest [mean_arrival $leaves]
     }
     return [tcl::mathfunc::max {*}$latest]
@@ -28,7 +43,7 @@ proc balance_to_target {net buffer_name step passes target prefix report} {
     set total 0
     for {set pass 0} {$pass < $passes} {incr pass} {
         set means {}
-        foreach {entry leaves} [clock_branches $net] {
+        foreach {entry leaves} [top_branches $net] {
             lappend means $entry [mean_arrival $leaves]
         }
         if {$target eq ""} {
@@ -41,7 +56,7 @@ proc balance_to_target {net buffer_name step passes target prefix report} {
                 set name ${prefix}_${pass}_$added
                 insert_buffer -buffer_cell $buffer_name -load_pins [list [iterm_name $entry]] \
                     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-                    -buffer_name $name -net_name $name
+                    -buffer_name $name -net_name ${name}_net
                 incr added
             }
         }

@@ -177,6 +177,7 @@ def bits(name, count):
 # over it on whole M4 tracks, so the strip slices, the row channel and the lanes line up.
 west_pitch = (row_pitch // 256 // m4_pitch) * m4_pitch
 west_order = []
+middle_names = ["vclk", "ld_valid", "st_valid", "st_ready"]
 for row in range(4):
     y = lane_rows[row] + m4_pitch
     names = []
@@ -191,8 +192,19 @@ for row in range(4):
         west_pin(name, y)
         west_order.append(name)
         y += west_pitch
+    # The clock and the load and store handshakes enter in the middle of the edge, in the gap between
+    # sample 7 and sample 8, so that no strip slice lies more than half the edge from them.
+    if row == 1:
+        middle_pitch = 4 * m4_pitch
+        y = y - west_pitch + middle_pitch
+        for name in middle_names:
+            west_pin(name, y)
+            west_order.append(name)
+            y += middle_pitch
+        if y > lane_rows[2] + m4_pitch - middle_pitch // 2:
+            sys.exit("floorplan: the middle pins do not fit between sample 7 and sample 8")
 
-north_names = ["ld_valid", "st_valid", "st_ready", "ops_valid", "ops_ready", *bits("ops_data", 48), "vrst_n", "vclk"]
+north_names = ["ops_valid", "ops_ready", *bits("ops_data", 48), "vrst_n"]
 control_pitch = 6 * m4_pitch
 y = north_y + m4_pitch
 for name in north_names:

@@ -1,0 +1,61 @@
+# barrow_vpu timing ECO on the routed database, against its extracted parasitics at SS and FF
+source $::env(FLOW_DIR)/common.tcl
+source [setting FLOW_DIR]/corners.tcl
+
+load_design_corners [setting INPUT]
+set ::clock_tree_built 1
+source [setting TOP_SDC]
+set_parasitics
+unset_case_analysis [get_ports scan_en]
+
+# Extracted parasitics of the routed database
+# The kit has one rule set, so both corners read the same SPEF.
+foreach corner {ss ff} {
+    read_spef -corner $corner [setting SPEF]
+}
+set_case_analysis 0 [get_ports scan_en]
+report_corners eco_before
+unset_case_analysis [get_ports scan_en]
+
+# Repair
+# Cells that the repair neither adds nor resizes are locked while the new ones are legalized, so that
+# the routed layout around them stays as it is.
+set block [ord::get_db_block]
+set masters [dict create]
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
+repair_timing -setup -setup_margin [setting SETUP_MARGIN 0] -skip_pin_swap
+repair_timing -hold -hold_margin [setting HOLD_MARGIN 0] -max_buffer_percent [setting HOLD_BUFFER_PERCENT 30]
+set locked {}
+set changed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    } else {
+        incr changed
+    }
+}
+puts "eco: $changed cells added or resized"
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_route -end_incremental -congestion_report_file [report_file eco_congestion.rpt]
+
+# Route the changed nets
+detailed_route -output_drc [report_file eco_drc.rpt] -verbose 1
+check_antennas -report_file [report_file eco_antennas.txt]
+
+write_db [setting OUTPUT]
+
+# Reports in the functional mode, on the placement estimate for the new nets
+set_case_analysis 0 [get_ports scan_en]
+report_corners eco
+report_clock_tree eco
