@@ -5,6 +5,7 @@ SHELL := /bin/bash
 include flow/lane.mk
 include flow/top.mk
 include flow/flat/flat.mk
+include flow/handoff.mk
 include tests/tests.mk
 
 SIGNOFF_OUT = build/signoff

@@ -6,78 +6,91 @@ FLAT_CORNERS ?= SS FF
 FLAT_SDC_func = constraints/barrow_vpu.func.sdc
 FLAT_SDC_shift = constraints/barrow_vpu.shift.sdc
 FLAT_VTS ?= RVT LVT
-FLAT_LANE_CLOCK_SLEW ?= 20
 FLAT_RCX_RULES = $(ASAP7)/rcx_patterns.rules
+FLAT_LANE_COUNT ?= 8
+
+# Negative slack fails the target. FLAT_SLACK_FAILS=0 keeps only the checks of inputs and reports,
+# for trying the scripts on a database known to miss timing.
+FLAT_SLACK_FAILS ?= 1
 
 # Sign-off's views of each level, once its full run exists
 FLAT_TOP_OUT ?= build/signoff/barrow_vpu
 FLAT_LANE_OUT ?= build/signoff/vpu_lane
-flat_final = $(if $(wildcard $(1)/layout/final.v $(1)/parasitics/SS.spef),$(1))
-
-# Until then, the newest database of each level, written out here
-flat_newest = $(firstword $(wildcard $(addprefix $(1)/,6_final.odb 5_2_route.odb 5_1_grt.odb 4_cts.odb 3_place.odb)))
-FLAT_TOP_DB ?= $(call flat_newest,$(TOP_DIR))
-FLAT_LANE_DB ?= $(call flat_newest,$(LANE_DIR))
+flat_final = $(wildcard $(1)/layout/final.v)
 
 ifneq ($(call flat_final,$(FLAT_TOP_OUT)),)
 TOP_NETLIST ?= $(FLAT_TOP_OUT)/layout/final.v
 TOP_SPEF_SS ?= $(FLAT_TOP_OUT)/parasitics/SS.spef
 TOP_SPEF_FF ?= $(FLAT_TOP_OUT)/parasitics/FF.spef
-FLAT_TOP_TREE ?= 1
 endif
 ifneq ($(call flat_final,$(FLAT_LANE_OUT)),)
 LANE_NETLIST ?= $(FLAT_LANE_OUT)/layout/final.v
 LANE_SPEF_SS ?= $(FLAT_LANE_OUT)/parasitics/SS.spef
 LANE_SPEF_FF ?= $(FLAT_LANE_OUT)/parasitics/FF.spef
-FLAT_LANE_TREE ?= 1
 endif
+
+# Until then, each level's final database, written out and extracted here with the platform's one
+# rule set for every corner. FLAT_TOP_DB and FLAT_LANE_DB point at another routed database.
+FLAT_TOP_DB ?= $(TOP_DIR)/6_final.odb
+FLAT_LANE_DB ?= $(LANE_DIR)/6_final.odb
 TOP_NETLIST ?= $(FLAT_DIR)/$(TOP_NAME).v
+TOP_SPEF_SS ?= $(FLAT_DIR)/$(TOP_NAME).spef
+TOP_SPEF_FF ?= $(FLAT_DIR)/$(TOP_NAME).spef
 LANE_NETLIST ?= $(FLAT_DIR)/$(LANE).v
+LANE_SPEF_SS ?= $(FLAT_DIR)/$(LANE).spef
+LANE_SPEF_FF ?= $(FLAT_DIR)/$(LANE).spef
 
 flat_libs = $(call asap7_libs,$(1),$(FLAT_VTS)) $(SRAM_LIB)
+flat_inputs = $(TOP_NETLIST) $(LANE_NETLIST) $(foreach corner,$(FLAT_CORNERS),$(TOP_SPEF_$(corner)) $(LANE_SPEF_$(corner))) \
+  $(foreach mode,$(FLAT_MODES),$(FLAT_SDC_$(mode)))
+flat_states = $(filter $(FLAT_DIR)/%,$(TOP_NETLIST:.v=.state.txt) $(LANE_NETLIST:.v=.state.txt))
 
 .PHONY: flat-netlists flat-timing
 
-# Netlist and state of a database. A routed one is also extracted, with the platform's one rule set
-# for every corner; a database with global routing only gets no SPEF.
+# Netlist, state and SPEF of a routed database. A failed run leaves no netlist behind, so that it
+# is rerun.
 $(FLAT_DIR)/$(TOP_NAME).v: $(FLAT_TOP_DB) flow/flat/views.tcl
 	mkdir -p $(FLAT_DIR)
 	rm -f $(FLAT_DIR)/$(TOP_NAME).spef
 	INPUT=$(FLAT_TOP_DB) NETLIST=$@ STATE=$(FLAT_DIR)/$(TOP_NAME).state.txt SPEF=$(FLAT_DIR)/$(TOP_NAME).spef \
 	  RCX_RULES=$(FLAT_RCX_RULES) THREADS=4 \
-	  openroad -no_init -exit flow/flat/views.tcl > $(FLAT_DIR)/$(TOP_NAME).views.log 2>&1
+	  openroad -no_init -exit flow/flat/views.tcl > $(FLAT_DIR)/$(TOP_NAME).views.log 2>&1 \
+	  || { tail -3 $(FLAT_DIR)/$(TOP_NAME).views.log; rm -f $@; exit 1; }
 
 $(FLAT_DIR)/$(LANE).v: $(FLAT_LANE_DB) flow/flat/views.tcl
 	mkdir -p $(FLAT_DIR)
 	rm -f $(FLAT_DIR)/$(LANE).spef
 	INPUT=$(FLAT_LANE_DB) NETLIST=$@ STATE=$(FLAT_DIR)/$(LANE).state.txt SPEF=$(FLAT_DIR)/$(LANE).spef \
 	  RCX_RULES=$(FLAT_RCX_RULES) THREADS=4 \
-	  openroad -no_init -exit flow/flat/views.tcl > $(FLAT_DIR)/$(LANE).views.log 2>&1
+	  openroad -no_init -exit flow/flat/views.tcl > $(FLAT_DIR)/$(LANE).views.log 2>&1 \
+	  || { tail -3 $(FLAT_DIR)/$(LANE).views.log; rm -f $@; exit 1; }
+
+$(FLAT_DIR)/$(TOP_NAME).spef: $(FLAT_DIR)/$(TOP_NAME).v
+	test -s $@
+
+$(FLAT_DIR)/$(LANE).spef: $(FLAT_DIR)/$(LANE).v
+	test -s $@
 
 flat-netlists: $(TOP_NETLIST) $(LANE_NETLIST)
 
-# A level's SPEF for a corner: sign-off's, or our own extraction of a routed database, or none
-flat_spef = $(or $(1),$$(test -f $(2) && echo $(2)))
-# A level's tree: 1 for sign-off's views, else from the state of its database
-flat_tree = $(or $(1),$$(awk '/^clock_tree/ {print $$2}' $(2) 2>/dev/null || echo 0))
-flat_states = $(if $(FLAT_TOP_TREE),,$(FLAT_DIR)/$(TOP_NAME).state.txt) $(if $(FLAT_LANE_TREE),,$(FLAT_DIR)/$(LANE).state.txt)
+# One sta session for each mode and corner, a thread each, run side by side. A session that stops
+# early leaves no result line, and that fails the target as a FAIL line does.
+flat_session = MODE=$(1) CORNER=$(2) SDC=$(FLAT_SDC_$(1)) REPORT_DIR=$(FLAT_DIR) TOP=$(TOP_NAME) LANE_CELL=$(LANE) \
+  LANE_COUNT=$(FLAT_LANE_COUNT) LIB_FILES='$(call flat_libs,$(2))' TOP_NETLIST=$(TOP_NETLIST) LANE_NETLIST=$(LANE_NETLIST) \
+  TOP_SPEF=$(TOP_SPEF_$(2)) LANE_SPEF=$(LANE_SPEF_$(2)) STATE_FILES='$(flat_states)' SLACK_FAILS=$(FLAT_SLACK_FAILS) \
+  sta -no_init -no_splash -threads 1 -exit flow/flat/flat_timing.tcl > $(FLAT_DIR)/$(1)_$(2).log 2>&1 &
+flat_result = grep -E '^($(1) $(2) |(PASS|FAIL|COMPLETE) $(1) $(2)|Error)' $(FLAT_DIR)/$(1)_$(2).log; \
+  grep -q -E '^(PASS|FAIL|COMPLETE) $(1) $(2)' $(FLAT_DIR)/$(1)_$(2).log \
+  || echo "FAIL $(1) $(2): no result, the session stopped early (see $(FLAT_DIR)/$(1)_$(2).log)";
 
-# One sta session for each mode and corner, a thread each, run side by side
-flat-timing: flat-netlists
+flat-timing: $(sort $(flat_inputs))
 	mkdir -p $(FLAT_DIR)
+	rm -f $(FLAT_DIR)/summary.txt
 	status=0; \
-	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
-	MODE=$(mode) CORNER=$(corner) SDC=$(FLAT_SDC_$(mode)) REPORT_DIR=$(FLAT_DIR) TOP=$(TOP_NAME) LANE_CELL=$(LANE) \
-	  LIB_FILES='$(call flat_libs,$(corner))' TOP_NETLIST=$(TOP_NETLIST) LANE_NETLIST=$(LANE_NETLIST) \
-	  TOP_SPEF=$(call flat_spef,$(TOP_SPEF_$(corner)),$(FLAT_DIR)/$(TOP_NAME).spef) \
-	  LANE_SPEF=$(call flat_spef,$(LANE_SPEF_$(corner)),$(FLAT_DIR)/$(LANE).spef) \
-	  TOP_CLOCK_TREE=$(call flat_tree,$(FLAT_TOP_TREE),$(FLAT_DIR)/$(TOP_NAME).state.txt) \
-	  LANE_CLOCK_TREE=$(call flat_tree,$(FLAT_LANE_TREE),$(FLAT_DIR)/$(LANE).state.txt) \
-	  STATE_FILES='$(flat_states)' LANE_CLOCK_SLEW=$(FLAT_LANE_CLOCK_SLEW) \
-	  sta -no_init -no_splash -threads 1 -exit flow/flat/flat_timing.tcl \
-	  > $(FLAT_DIR)/$(mode)_$(corner).log 2>&1 & \
-	))\
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call flat_session,$(mode),$(corner)))) \
 	for job in $$(jobs -p); do wait $$job || status=1; done; \
-	grep -h -E '^(func|shift) ' $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/$(mode)_$(corner).log)) \
-	  | tee $(FLAT_DIR)/summary.txt; \
+	{ $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call flat_result,$(mode),$(corner)))) } \
+	  > $(FLAT_DIR)/summary.txt; \
+	cat $(FLAT_DIR)/summary.txt; \
+	if grep -q '^FAIL' $(FLAT_DIR)/summary.txt; then status=1; fi; \
 	exit $$status

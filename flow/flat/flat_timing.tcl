@@ -7,20 +7,26 @@ proc setting {name {default ""}} {
 }
 
 set mode [setting MODE func]
-set corner [setting CORNER ss]
+set corner [setting CORNER SS]
 set report_dir [setting REPORT_DIR build/flat]/$mode/$corner
+file delete -force $report_dir
 file mkdir $report_dir
-set top_tree [setting TOP_CLOCK_TREE 0]
-set lane_tree [setting LANE_CLOCK_TREE 0]
 set lane_cell [setting LANE_CELL vpu_lane]
+
+# Every problem with the inputs or the reports is collected here and fails the run at the end.
+set problems {}
+proc problem {message} {
+    lappend ::problems $message
+    puts "Error: $message"
+}
 
 # Inputs, as every report's header
 set header {}
 lappend header "flat timing of [setting TOP barrow_vpu], mode $mode, corner $corner"
 lappend header "top netlist [setting TOP_NETLIST]"
 lappend header "lane netlist [setting LANE_NETLIST]"
-lappend header "top parasitics [setting TOP_SPEF {none (no wire delay or wire load on top nets)}]"
-lappend header "lane parasitics [setting LANE_SPEF {none (no wire delay or wire load on lane nets)}]"
+lappend header "top parasitics [setting TOP_SPEF]"
+lappend header "lane parasitics [setting LANE_SPEF]"
 foreach state [setting STATE_FILES] {
     set handle [open $state]
     foreach line [split [string trim [read $handle]] \n] {
@@ -28,7 +34,7 @@ foreach state [setting STATE_FILES] {
     }
     close $handle
 }
-lappend header "sdc [setting SDC], read with clock_tree_built $top_tree"
+lappend header "sdc [setting SDC], read with clock_tree_built 1"
 
 # Cells and macros of the corner
 foreach lib [setting LIB_FILES] {
@@ -47,22 +53,122 @@ foreach cell [get_cells *] {
     }
 }
 set lanes [lsort -dictionary $lanes]
+if {[llength $lanes] != [setting LANE_COUNT 8]} {
+    problem "found [llength $lanes] instances of $lane_cell, expected [setting LANE_COUNT 8]"
+}
 lappend header "lane instances $lanes"
 lappend header "cells [llength [get_cells -hierarchical *]]"
 
-# Parasitics, each lane copy at its instance
-if {[setting TOP_SPEF] ne ""} {
-    read_spef [setting TOP_SPEF]
-}
-if {[setting LANE_SPEF] ne ""} {
-    foreach lane $lanes {
-        read_spef -path $lane [setting LANE_SPEF]
+# Parasitics. Every message of the SPEF reader is a line it could not place (an unknown net, pin or
+# name), so each one counts as a problem.
+proc read_parasitics {file args} {
+    sta::redirect_string_begin
+    set failed [catch {read_spef {*}$args $file} message]
+    set messages [string trim [sta::redirect_string_end]]
+    if {$failed} {
+        error "read_spef $args $file: $message"
+    }
+    if {$messages ne ""} {
+        set lines [split $messages \n]
+        problem "read_spef $args $file: [llength $lines] messages, first: [lindex $lines 0]"
     }
 }
 
-# Constraints as the sign-off reads them
-set ::clock_tree_built $top_tree
-source [setting SDC]
+# The top's SPEF goes first. A lane's net that meets a port is added to the network of the top net
+# outside that port, and a later top-level read would replace that network whole.
+read_parasitics [setting TOP_SPEF]
+foreach lane $lanes {
+    read_parasitics [setting LANE_SPEF] -path $lane
+}
+
+# Annotation. A driver without parasitics only counts as harmless when nothing else is on its net
+# (unread ports, dangling outputs, which the extractor has no wire for).
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+set section ""
+set without_loads {}
+set with_loads {}
+set partial {}
+foreach line [split $annotation \n] {
+    if {[regexp {^Found \d+ (partially )?unannotated} $line -> partially]} {
+        set section [expr {$partially eq "" ? "unannotated" : "partial"}]
+        continue
+    }
+    set name [string trim $line]
+    if {$name eq "" || $section eq ""} {
+        continue
+    }
+    if {$section eq "partial"} {
+        lappend partial $name
+        continue
+    }
+    # A top port's net carries the port's name.
+    set driver [get_pins -quiet $name]
+    if {$driver ne ""} {
+        set net [get_nets -quiet -of_objects $driver]
+    } else {
+        set net [get_nets -quiet $name]
+    }
+    set others 0
+    if {$net ne ""} {
+        set pins [llength [get_pins -quiet -of_objects $net]]
+        set others [expr {$pins + [llength [get_ports -quiet -of_objects $net]] - 1}]
+    }
+    if {$others > 0} {
+        lappend with_loads $name
+    } else {
+        lappend without_loads $name
+    }
+}
+set unannotated [expr {[llength $without_loads] + [llength $with_loads]}]
+set annotation_line [format "unannotated drivers %d (%d without loads, %d with loads), partially annotated %d" \
+    $unannotated [llength $without_loads] [llength $with_loads] [llength $partial]]
+if {[llength $with_loads] || [llength $partial]} {
+    problem "$annotation_line, first: [lindex [concat $with_loads $partial] 0]"
+}
+set handle [open $report_dir/annotation.txt w]
+puts $handle $annotation_line
+foreach {title names} [list "with loads" $with_loads "partially annotated" $partial "without loads" $without_loads] {
+    puts $handle "\n$title ([llength $names])"
+    foreach name $names {
+        puts $handle "  $name"
+    }
+}
+close $handle
+lappend header $annotation_line
+
+# Constraints as the sign-off reads them. The port budgets count from the mean clock arrival at the
+# top's own registers, which is all the top's sign-off sees with the lanes as abstracts. While the SDC
+# is read, all_registers leaves out the lanes' registers, which would otherwise pull that reference
+# towards the lanes' leaves.
+set ::clock_tree_built 1
+rename ::sta::all_registers ::sta::all_registers_flat
+proc ::sta::all_registers {args} {
+    set kept {}
+    foreach object [::sta::all_registers_flat {*}$args] {
+        if {[lindex [split [get_full_name $object] /] 0] ni $::lanes} {
+            lappend kept $object
+        }
+    }
+    return $kept
+}
+set sdc_failed [catch {source [setting SDC]} message]
+rename ::sta::all_registers {}
+rename ::sta::all_registers_flat ::sta::all_registers
+if {$sdc_failed} {
+    error "[setting SDC]: $message"
+}
+if {[array exists ::clock_arrival::chosen]} {
+    foreach name [lsort [array names ::clock_arrival::chosen]] {
+        lassign [split $name ,] clock pin
+        if {[lindex [split $pin /] 0] in $lanes} {
+            problem "the $clock port reference $pin is inside a lane"
+        }
+        lappend header [format "port reference of %s: %s, clock late %.1f early %.1f" $clock $pin \
+            [get_property [get_pins $pin] arrival_max_rise] [get_property [get_pins $pin] arrival_min_rise]]
+    }
+}
 
 # The SRAM has a typical view only, so its own delays get 10% either way.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
@@ -83,10 +189,6 @@ if {$mode eq "shift" && [setting FREE_GATE_TEST_PINS 1]} {
     lappend header "scan_en: case 1 moved from the port to [llength $scan_pins] scan flop SE pins (ICG test pins left free)"
 }
 
-# Before the top has a tree, its clocks stay ideal. The lanes' own trees are timed from their clock
-# pins by a second clock that starts there at the ideal edge, because the untreed top net would
-# otherwise hand them a slew of about 2 ns. That clock copies vclk's waveform and uncertainty, and
-# the lane roots get the slew of a built tree's leaf.
 set lane_clock_roots {}
 foreach lane $lanes {
     foreach pin [get_pins -of_objects [get_nets $lane/vclk]] {
@@ -95,21 +197,7 @@ foreach lane $lanes {
         }
     }
 }
-if {!$top_tree && $lane_tree} {
-    set vclk [sta::find_clock vclk]
-    create_clock -name vclk_lanes -period [get_property [get_clocks vclk] period] -waveform [$vclk waveform] \
-        $lane_clock_roots
-    set_clock_uncertainty -setup 30 [get_clocks vclk_lanes]
-    set_clock_uncertainty -hold 8 [get_clocks vclk_lanes]
-    set_propagated_clock [get_clocks vclk_lanes]
-    set_assigned_transition [setting LANE_CLOCK_SLEW 20] $lane_clock_roots
-    lappend header "clocks: top ideal (no tree); lane trees propagated from their clock pins as vclk_lanes,\
-        [setting LANE_CLOCK_SLEW 20] ps assigned slew at the lane roots"
-} elseif {$top_tree} {
-    lappend header "clocks: propagated through the top tree and the lane trees"
-} else {
-    lappend header "clocks: ideal at both levels (no tree)"
-}
+lappend header "clocks: propagated through the top tree and the lane trees"
 lappend header "derates: 5% early and late on cells and nets, 10% on fakeram_256x64 cells"
 lappend header ""
 
@@ -120,15 +208,32 @@ proc write_report {file body} {
     close $handle
 }
 
-# Slack summary
+# Slack summary and the worst path of each check
 set setup_wns [worst_slack -max]
 set setup_tns [total_negative_slack -max]
 set hold_wns [worst_slack -min]
 set hold_tns [total_negative_slack -min]
-set summary [format "%s %s setup WNS %+.1f ps TNS %.1f ps hold WNS %+.1f ps TNS %.1f ps" \
-    $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns]
-puts $summary
-write_report $report_dir/summary.txt $summary
+set summary {}
+lappend summary [format "%s %s setup WNS %+.1f ps TNS %.1f ps hold WNS %+.1f ps TNS %.1f ps, %s" \
+    $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns $annotation_line]
+proc clock_name {clock} {
+    if {$clock eq "" || $clock eq "NULL"} {
+        return "no clock"
+    }
+    return [get_name $clock]
+}
+foreach {check delay} {setup max hold min} {
+    set path [lindex [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack] 0]
+    if {$path eq ""} {
+        problem "no $check path"
+        continue
+    }
+    lappend summary [format "%s %s worst %s %+.1f ps: %s (%s) to %s (%s)" $mode $corner $check \
+        [get_property $path slack] \
+        [get_full_name [get_property $path startpoint]] [clock_name [get_property $path startpoint_clock]] \
+        [get_full_name [get_property $path endpoint]] [clock_name [get_property $path endpoint_clock]]]
+}
+puts [join $summary \n]
 
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $report_dir/setup.txt
 report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} -digits 1 > $report_dir/hold.txt
@@ -292,6 +397,7 @@ dict for {group spec} $groups {
     }
     if {![llength $late_best]} {
         lappend lines [format "%-8s %-3s %6.0f no timed pins" $group $direction $budget]
+        problem "no timed pins in lane port group $group"
         continue
     }
     lassign $late_best use_pin use_mean arrival_pin arrival_mean late_name
@@ -307,9 +413,45 @@ lappend lines "groups over budget (use/mean): [expr {[llength $over_budget] ? $o
 write_report $report_dir/lane_budgets.txt [join $lines \n]
 puts [join $lines \n]
 
-if {$setup_wns < 0 || $hold_wns < 0} {
-    puts "FAIL $mode $corner: negative slack"
-    exit 1
+# Every report must hold what it is for: paths with their slack, or the budget table.
+set sections {
+    setup.txt {slack \(}
+    hold.txt {slack \(}
+    setup_endpoints.txt {\((MET|VIOLATED)\)}
+    hold_endpoints.txt {\((MET|VIOLATED)\)}
+    into_lanes_setup.txt {slack \(}
+    into_lanes_hold.txt {slack \(}
+    out_of_lanes_setup.txt {slack \(}
+    out_of_lanes_hold.txt {slack \(}
+    lane_budgets.txt {groups over budget}
+    annotation.txt {unannotated drivers}
 }
-puts "PASS $mode $corner"
-exit 0
+foreach {file pattern} $sections {
+    if {![file exists $report_dir/$file]} {
+        problem "report $file is missing"
+        continue
+    }
+    set handle [open $report_dir/$file]
+    set text [read $handle]
+    close $handle
+    if {![regexp $pattern $text]} {
+        problem "report $file has no section matching '$pattern'"
+    }
+}
+
+# Result. Negative slack fails the run too unless SLACK_FAILS is 0, which is for trying these
+# scripts on a database known to miss timing.
+set negative [expr {$setup_wns < 0 || $hold_wns < 0}]
+if {[llength $problems]} {
+    set result "FAIL $mode $corner: [llength $problems] problems with inputs or reports"
+} elseif {$negative && [setting SLACK_FAILS 1]} {
+    set result "FAIL $mode $corner: negative slack"
+} elseif {$negative} {
+    set result "COMPLETE $mode $corner: negative slack, not counted"
+} else {
+    set result "PASS $mode $corner"
+}
+lappend summary $result
+write_report $report_dir/summary.txt [join $summary \n]
+puts $result
+exit [string match FAIL* $result]

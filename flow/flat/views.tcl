@@ -1,4 +1,4 @@
-# Netlist, and parasitics where routed, of one level's database for flat timing
+# Netlist and extracted parasitics of one level's routed database for flat timing
 proc setting {name {default ""}} {
     if {[info exists ::env($name)] && $::env($name) ne ""} {
         return $::env($name)
@@ -23,19 +23,20 @@ foreach master [lsort -unique [lmap inst [$block getInsts] { [$inst getMaster] g
         lappend physical $master
     }
 }
-write_verilog -remove_cells $physical [setting NETLIST]
 
-# State of the database
+# State of the database. Single-pin nets (unread inputs, dangling outputs) have nothing to route.
 set clock_nets 0
+set connections 0
 set wired 0
-set signal_nets 0
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
         continue
     }
-    incr signal_nets
-    if {[$net getWire] ne "NULL"} {
-        incr wired
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        incr connections
+        if {[$net getWire] ne "NULL"} {
+            incr wired
+        }
     }
     if {[$net getSigType] eq "CLOCK"} {
         foreach term [$net getITerms] {
@@ -47,27 +48,29 @@ foreach net [$block getNets] {
     }
 }
 set tree [expr {$clock_nets > 0}]
-# We call a database routed only when nearly every signal net has detailed wiring.
-set routed [expr {$signal_nets > 0 && $wired >= 0.99 * $signal_nets}]
-
-# Extraction only on detailed wiring, with the platform's one set of rules for every corner
-set spef ""
-if {$routed && [setting SPEF] ne ""} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file [setting RCX_RULES]
-    write_spef [setting SPEF]
-    set spef [setting SPEF]
-}
+set routed [expr {$connections > 0 && $wired == $connections}]
 
 set handle [open [setting STATE] w]
 puts $handle "database [file normalize [setting INPUT]]"
 puts $handle "database_mtime [clock format [file mtime [setting INPUT]] -format {%Y-%m-%d %H:%M:%S}]"
 puts $handle "netlist [setting NETLIST]"
+puts $handle "spef [setting SPEF]"
 puts $handle "instances [llength [$block getInsts]]"
 puts $handle "removed_physical_cells $physical"
 puts $handle "clock_tree $tree"
 puts $handle "driven_clock_nets $clock_nets"
 puts $handle "routed $routed"
-puts $handle "wired_nets $wired of $signal_nets"
-puts $handle "extracted_spef $spef"
+puts $handle "wired_nets $wired of $connections with two or more pins"
 close $handle
+
+if {!$routed || !$tree} {
+    puts "Error: [setting INPUT] is not a routed database with a clock tree (routed $routed, tree $tree)"
+    exit 1
+}
+
+write_verilog -remove_cells $physical [setting NETLIST]
+
+# Extraction with the platform's one set of rules for every corner
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file [setting RCX_RULES]
+write_spef [setting SPEF]
