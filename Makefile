@@ -35,8 +35,8 @@ lint:
 # Function checks of both levels, each into its own folder
 bench:
 	signoff lock
-	signoff run signoff/barrow_vpu.toml --only lock,design,bench,mutants -j $(JOBS) --out $(SIGNOFF_OUT)/barrow_vpu.bench
-	signoff run signoff/vpu_lane.toml --only lock,design,bench,mutants -j $(JOBS) --out $(SIGNOFF_OUT)/vpu_lane.bench
+	signoff run signoff/barrow_vpu.toml --only lock,design,bench,coverage,mutants -j $(JOBS) --out $(SIGNOFF_OUT)/barrow_vpu.bench
+	signoff run signoff/vpu_lane.toml --only lock,design,bench,coverage,mutants -j $(JOBS) --out $(SIGNOFF_OUT)/vpu_lane.bench
 
 mutants:
 	signoff run signoff/barrow_vpu.toml --only mutants -j $(JOBS) --out $(SIGNOFF_OUT)/barrow_vpu.mutants
@@ -56,11 +56,13 @@ CI_LANE_VIEW = LANE_ABSTRACT_STAGE=lane-place LANE_ABSTRACT_INPUT=$(LANE_DIR)/3_
 ci: model-check lint bench lane-placed-check lane-check
 	$(MAKE) top-check early $(CI_LANE_VIEW)
 
-# Whole sign-off of both levels, the lane first, then the project's own checks
+# Whole sign-off of both levels, the lane first, then the project's own checks on the final layouts
 signoff: all
 	signoff run signoff/vpu_lane.toml -j $(JOBS)
 	signoff run signoff/barrow_vpu.toml -j $(JOBS)
-	$(MAKE) xprop-sim latency-sim scan-sim flat-timing lane-check top-check
+	$(MAKE) xprop-sim latency-sim scan-sim-final flat-timing
+	$(MAKE) lane-check LANE_CHECK_DB=$(LANE_DIR)/6_final.odb
+	$(MAKE) top-check TOP_CHECK_DB=$(TOP_DIR)/6_final.odb
 
 clean:
 	rm -rf build/*

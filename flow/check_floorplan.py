@@ -66,6 +66,13 @@ def main():
     if abs(utilization - target) > args.tolerance:
         failures.append(f"utilization {utilization:.1f}% is off the target {target:.0f}% by more than {args.tolerance} points")
 
+    # SLVT share of the standard cells
+    logic = [inst for inst in cells if not inst.getMaster().getName().startswith(("FILLER", "TAPCELL", "DECAP"))]
+    slvt = sum(1 for inst in logic if inst.getMaster().getName().endswith("_SL"))
+    notes.append(f"SLVT {slvt} of {len(logic)} cells ({100.0 * slvt / len(logic):.1f}%, at most 25%)")
+    if slvt > 0.25 * len(logic):
+        failures.append(f"SLVT is {100.0 * slvt / len(logic):.1f}% of the cells, over 25%")
+
     # Macros on the outer edge, pins inward
     if not macros:
         failures.append("no macro in the design")

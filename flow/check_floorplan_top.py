@@ -154,17 +154,27 @@ for kind, setting in (("signal", args.signal_layers), ("clock", args.clock_layer
         fail(f"{kind} routing setting {setting} reaches above {args.top_layer}")
 if block.getMaxRoutingLayer() > limit:
     fail(f"database allows signal routing up to level {block.getMaxRoutingLayer()}, above {args.top_layer}")
-shape = odb.dbShape()
+routed = 0
 for net in block.getNets():
     if net.getSigType() in ("POWER", "GROUND") or net.getWire() is None:
         continue
-    shapes = odb.dbWireShapeItr()
-    shapes.begin(net.getWire())
-    while shapes.next(shape):
-        layer = shape.getTechLayer()
+    routed += 1
+    decoder = odb.dbWireDecoder()
+    decoder.begin(net.getWire())
+    while decoder.next() != odb.dbWireDecoder.END_DECODE:
+        layer = decoder.getLayer()
         if layer is not None and layer.getRoutingLevel() > limit:
             fail(f"net {net.getName()} is routed on {layer.getName()}")
             break
+print(f"routing layers: {routed} routed nets read, limit {args.top_layer}")
+
+# SLVT share of the standard cells
+cells = [inst for inst in block.getInsts() if not inst.getMaster().isBlock()
+         and not inst.getMaster().getName().startswith(("FILLER", "TAPCELL", "DECAP"))]
+slvt = sum(1 for inst in cells if inst.getMaster().getName().endswith("_SL"))
+print(f"SLVT {slvt} of {len(cells)} cells ({100.0 * slvt / len(cells):.1f}%, at most 25%)")
+if slvt > 0.25 * len(cells):
+    fail(f"SLVT is {100.0 * slvt / len(cells):.1f}% of the cells, over 25%")
 
 print("check_floorplan_top: " + ("PASS" if not failures else f"FAIL ({len(failures)})"))
 sys.exit(1 if failures else 0)

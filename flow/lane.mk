@@ -229,8 +229,9 @@ lane-abstract: $(LANE_ABSTRACT_STAGE)
 	  -- $(LANE_OPENROAD) flow/lane/abstract.tcl &&) true
 
 # Floorplan and scan targets on the placed lane
+LANE_CHECK_DB ?= $(LANE_DIR)/3_place.odb
 lane-check: lane-place
-	openroad -python -exit flow/check_floorplan.py $(LANE_DIR)/3_place.odb \
+	openroad -python -exit flow/check_floorplan.py $(LANE_CHECK_DB) \
 	  --utilization $(LANE_UTILIZATION) --signal-layers $(LANE_SIGNAL_LAYERS) --clock-layers $(LANE_CLOCK_LAYERS) \
 	  --macro-halo $(LANE_MACRO_HALO) --tap-distance 30
 

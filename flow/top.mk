@@ -75,7 +75,7 @@ top-pdn: top-floorplan
 
 top-place: top-pdn
 	$(TOP_STAGE) --name top_place --output $(TOP_DIR)/3_place.odb --log $(TOP_DIR)/logs/3_place.log \
-	  --inputs flow/top/place.tcl flow/top/regions.tcl $(TOP_COMMON) $(TOP_DIR)/2_pdn.odb $(TOP_SDC_FUNC) \
+	  --inputs flow/top/place.tcl flow/top/regions.tcl flow/top/fishbone.tcl $(TOP_COMMON) $(TOP_DIR)/2_pdn.odb $(TOP_SDC_FUNC) \
 	  $(TOP_LIBS_SS) $(ASAP7)/setRC.tcl \
 	  $(TOP_BASE_SETTINGS) --set INPUT=$(TOP_DIR)/2_pdn.odb --set OUTPUT=$(TOP_DIR)/3_place.odb \
 	  --set 'LIB_FILES=$(TOP_LIBS_SS)' --set TOP_SDC=$(TOP_SDC_FUNC) \

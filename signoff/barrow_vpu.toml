@@ -5,11 +5,12 @@ patience = 4
 
 [vars]
 lane_views = "build/vpu_lane/abstract"
+top_dir = "build/barrow_vpu"
 
 [files]
-synth = "build/barrow_vpu/1_synth.v"
-odb = "build/barrow_vpu/6_final.odb"
-gds = "build/barrow_vpu/6_final.gds"
+synth = "$top_dir/1_synth.v"
+odb = "$top_dir/6_final.odb"
+gds = "$top_dir/6_final.gds"
 
 [[macro]]
 name = "vpu_lane"

@@ -26,7 +26,9 @@ foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
-repair_timing -setup -setup_margin [setting SETUP_MARGIN 0] -skip_pin_swap
+# Setup by sizing alone: rebuffering needs a global route of every net, which the routed database lacks
+# (RSZ-0074).
+repair_timing -setup -setup_margin [setting SETUP_MARGIN 0] -sequence "sizeup,swap,vt_swap"
 repair_timing -hold -hold_margin [setting HOLD_MARGIN 0] -max_buffer_percent [setting HOLD_BUFFER_PERCENT 30]
 set locked {}
 set changed 0

@@ -46,9 +46,14 @@ foreach box $blockage_boxes {
 # thousands of loads, get their trees with the case analysis lifted, and the SDC puts it back.
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
+source [setting FLOW_DIR]/top/fishbone.tcl
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports scan_mode]
 repair_design
+# repair_timing's unbuffering stops on a kept net (ODB-0372), so the chains are free from here on.
+foreach net $::fishbone_nets {
+    $net setDoNotTouch 0
+}
 read_sdc [setting TOP_SDC]
 repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_R/L
 repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_R/H
