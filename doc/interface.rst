@@ -180,7 +180,8 @@ the chains are stitched.
 The op port is a valid/ready port that places no condition on ops_valid. ops_ready comes from flops
 and never depends on ops_valid in the same cycle. The load port has no ready, so the unit takes each
 load. On the store port, once st_valid is high it stays high with st_data unchanged until the store
-transfers, except when the unit is reset.
+transfers, except when the unit is reset. While st_valid is low, st_data is undefined (unknown after
+reset, an old store later), and st_ready has no effect.
 
 
 Op word
@@ -318,7 +319,7 @@ These rules hold with ``CMUL_PER_LANE`` = 2, which is the build.
 * Pattern table. A PERM uses its pattern entry as written at its transfer edge or earlier.
 * Back-pressure. ops_ready is low in the cycle after edge t exactly when, counting the transfer at t,
   one more op could overflow the six store credits or the 16-entry load-destination queue, or when t is
-  one of the edges f+1 to r+4 of a vclk reset (section Resets). A credit is taken at the transfer of an
+  one of the edges f+2 to r+5 of a vclk reset (section Resets). A credit is taken at the transfer of an
   op with st_en and is returned when its store transfers on the port. ops_ready sees the return two
   edges later, so a credit returned at edge s can serve an op transferred at edge s+2. A queue entry is
   taken at the transfer of an op with ld_en and is freed by the transfer of its load. With st_ready
@@ -475,32 +476,34 @@ against the op stream is free unless the host waits for the response before the 
 Resets
 ------
 
-Both resets are synchronous. Each pin goes through two flops in its own domain, so if the first edge
-that samples the pin low is f and the first that samples it high is r, the logic behind the pin is
-reset at the edges f+2 to r+1. Both clocks must run during either reset. The minimum lengths are these:
+Both resets are synchronous. Each pin goes through three flops in its own domain, a two-flop
+synchronizer and one more flop that drives the reset of the domain. If the first edge that samples the
+pin low is f and the first that samples it high is r, the logic behind the pin is reset at the edges
+f+3 to r+2. Both clocks must run during either reset. The minimum lengths are these:
 
 * vrst_n low for at least 32 vclk cycles.
 * hrst_n low for at least 8 hclk cycles.
 
-They cover the return of the crossing to idle. A vclk reset reaches the hclk side in at most three
-hclk cycles, the aborted request is dropped one hclk cycle later, and the vclk side sees it low within
-three vclk cycles, about 20 ns in all against the 32.6 ns of 32 vclk cycles. An hclk reset drops the
-request at once, and the vclk side drops its acknowledge, which then reaches the hclk side within three
-hclk cycles, well inside 8.
+They cover the return of the crossing to idle. Counted from the first edge at which the vclk side is in
+reset, the reset state reaches the hclk side in at most three hclk cycles, the aborted request is
+dropped one hclk cycle later, and the vclk side sees it low within three vclk cycles. This is about
+20 ns in all, against the 32.6 ns of 32 vclk cycles for which the vclk side stays in reset. An hclk
+reset drops the request at its first edge, and the vclk side drops its acknowledge, which then reaches
+the hclk side within three hclk cycles, well inside 8.
 
 vclk reset alone
 ~~~~~~~~~~~~~~~~
 
 Let f be the first vclk edge that samples vrst_n low and r the first that samples it high.
 
-* ops_ready is low from edge f+1, so the last op that can transfer is one at edge f+1, and none is
-  transferred at edge f+2, the first edge at which the logic is in reset, or later. ops_ready is high
-  again from edge r+5. The lanes are reset three edges after the top logic (edges f+5 to r+4), so the
-  first op after the reset can transfer at edge r+6, when every lane is running.
-* st_valid is low from edge f+2. A store that is on the port can still transfer at edge f+2. Ops that
-  transfer up to edge f+1 and stores that transfer up to edge f+2 are real transfers at the port, and
+* ops_ready is low from edge f+2, so the last op that can transfer is one at edge f+2, and none is
+  transferred at edge f+3, the first edge at which the logic is in reset, or later. ops_ready is high
+  again from edge r+6. The lanes are reset three edges after the top logic (edges f+6 to r+5), so the
+  first op after the reset can transfer at edge r+7, when every lane is running.
+* st_valid is low from edge f+3. A store that is on the port can still transfer at edge f+3. Ops that
+  transfer up to edge f+2 and stores that transfer up to edge f+3 are real transfers at the port, and
   the load-store unit rules say what the core does with them.
-* Loads that arrive while the vclk logic is in reset (edges f+2 to r+1) are ignored and not flagged.
+* Loads that arrive while the vclk logic is in reset (edges f+3 to r+2) are ignored and not flagged.
   After that the load-destination queue is empty, so a load before the first op with ld_en is
   dropped and flagged.
 * The load-destination queue, the store queue and the credits are emptied, the pattern table returns
@@ -518,10 +521,10 @@ hclk reset alone
 
 Let h be the first hclk edge that samples hrst_n low and k the first that samples it high.
 
-* The AHB slave and the hclk side of the crossing are reset at the edges h+2 to k+1. An
+* The AHB slave and the hclk side of the crossing are reset at the edges h+3 to k+2. An
   address-phase detector that is not held by the reset watches the bus throughout. Every transfer
-  whose address phase is taken at edges h+2 to k+1 gets a two-cycle ERROR, and so does every transfer
-  whose data phase is still open at edge h+2. An address phase at edge k+2 or later is served
+  whose address phase is taken at edges h+3 to k+2 gets a two-cycle ERROR, and so does every transfer
+  whose data phase is still open at edge h+3. An address phase at edge k+3 or later is served
   normally.
 * An access cut off by the reset may or may not take effect on the vclk side.
 * Nothing on the vclk side is reset. Ops, loads and stores go on.

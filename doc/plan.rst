@@ -76,8 +76,9 @@ Units
        registers on the synchronized acknowledge.
    * - wrappers
      - ``vpu_reset_sync``, ``vpu_sync``, ``vpu_clock_gate``
-     - One reset synchronizer per domain (two flops with no reset of their own, and a scan_mode
-       bypass), two-flop synchronizers, and the ``ICGx1_ASAP7_75t_R`` clock gate.
+     - One reset synchronizer per domain (two synchronizing flops and a third that drives the reset,
+       none with a reset of its own, and a scan_mode bypass), two-flop synchronizers, and the
+       ``ICGx1_ASAP7_75t_R`` clock gate.
 
 
 Pipeline and latencies
@@ -200,12 +201,13 @@ synchronizer flops, so only the skew between bundle and control matters, and one
 well inside the synchronizer delay. In the testbench an AHB read through the crossing took 35 vclk
 cycles, about 8.6 hclk cycles (+test=resets, signoff bench run).
 
-Both resets are fully synchronous. Each pin goes through ``vpu_reset_sync``, two plain flops in its
-domain, and each flop that needs a reset resets synchronously from the second flop. Assertion and
-release are both synchronized, so a neighbour that stays out of reset sees only changes at clock edges.
-ops_ready is the ready flop ANDed with the output of the second synchronizer flop. It therefore falls
-one edge before the first edge at which the dispatcher is in reset, so no op is transferred at that
-edge, and there is no asynchronous gate anywhere. The register bank, the SRAM contents, the data
+Both resets are fully synchronous. Each pin goes through ``vpu_reset_sync``, two synchronizing flops
+and a third plain flop in its domain, and each flop that needs a reset resets synchronously from the
+third. Assertion and release are both synchronized, so a neighbour that stays out of reset sees only
+changes at clock edges. The ready flop that drives ops_ready alone clears from the second flop, one
+edge before the first edge at which the dispatcher is in reset, so no op is transferred at that edge,
+and there is no asynchronous gate anywhere. The first flop feeds the second alone, because it can go
+metastable. The register bank, the SRAM contents, the data
 pipeline flops and the bundle registers of the crossing have no reset. The lanes receive the vclk reset
 through two flops in the top (lane_rst_n), and each lane registers rst_n at its pin, so a lane enters
 and leaves reset three edges after the top logic. The reset behaviour at the ports and the minimum
@@ -536,5 +538,28 @@ Targets
 RTL freeze
 ----------
 
-RTL freeze is not declared yet. When it is, this section will state the die outline (width, height and
-area) that the final floorplan uses.
+RTL freeze is declared for both levels with the RTL of the first full pass, in which both levels were
+routed, streamed and run through sign-off. The last changes before it came from that pass: the third
+flop of the reset synchronizer (the first stage fed logic, which the crossing check found), and the
+circular store queue (st_ready on the shift queue's gate enables missed setup by 206 ps).
+
+The final floorplan uses this outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Width
+     - Height
+     - Die area
+   * - barrow_vpu
+     - 259.650 um
+     - 467.370 um
+     - 121,352.6 um² (height to width 1.8000)
+   * - vpu_lane
+     - 99.144 um
+     - 99.360 um
+     - 9,851.0 um²
+
+From here on an RTL change needs a reason from a report, a review or a failing test, and it is
+recorded with that reason in the run records.

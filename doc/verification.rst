@@ -32,15 +32,20 @@ Runs
        cycles while ops keep coming.
    * - ``+test=vreset``
      - A vclk reset alone in mid-traffic at its minimum length, with the load-store model cancelling
-       the loads and stores of every op transferred before ops_ready fell, then a new program offered
-       in the first cycle that ops_ready is high.
+       the loads and stores of every op transferred before ops_ready fell, loads arriving from edge f+3
+       to edge r+2, and a STATUS read at the first hclk edge at which it must get ERROR. A new program
+       is offered in the first cycle that ops_ready is high. A second reset with a NOP offered in every
+       cycle checks that the last op transfers at edge f+2 and the next at edge r+7.
    * - ``+test=hreset``
-     - An hclk reset alone at its minimum length during AHB traffic, and an access in the first cycle
-       after hrst_n rises.
+     - Three hclk resets alone at their minimum length during AHB traffic. They cut the data phase of a
+       crossing write and of a crossing read, and meet a read of ID placed at edge h+3. After the
+       release, accesses placed at edges k and k+2 must get ERROR and one at edge k+3 is served.
    * - ``+test=resets``
      - Both resets at their minimum lengths, alone and together, after random traffic, and a reset
        pulse placed in each cycle of a transfer through the crossing. Each access either completes
-       correctly or ends in ERROR.
+       correctly or ends in ERROR. hrst_n pulses whose edge h comes zero to two edges before the
+       address phase of a crossing access must end it in ERROR, because its request is dropped at h+3
+       while the vclk side may still be busy with it.
    * - ``+test=twswap``
      - Back-to-back TW streams on two tables, one bank loaded while the other serves, swapped by TWSWAP.
    * - ``+test=ahb``
@@ -53,7 +58,27 @@ Runs
 
 Every run has a watchdog. In every run the bench also checks that ops_ready, st_valid, ahb_hreadyout
 and ahb_hresp are never unknown after reset, that st_data holds while st_valid is high and st_ready
-low, and that ahb_hrdata holds outside the data phase of a read.
+low, and that ahb_hrdata holds outside the data phase of a read. At every vclk reset it checks that
+ops_ready is low after each edge from f+2 to r+5 and high after r+6, and that st_valid is low from
+f+3 to r+9. After a vclk reset the first crossing access is placed at the first hclk edge at least
+four hclk cycles after r, and after an hclk reset from edge k+3.
+
+Reset synchronizer
+------------------
+
+The reset synchronizer has three flops. The first two form the synchronizer, so that its first flop
+feeds only the second, as the clock-domain crossing check of sign-off requires. The dispatcher's ready
+flop clears from the second flop, one edge before the logic behind the third. Every reset edge of the
+interface is therefore one edge later than with the two-flop synchronizer of commit fd40a4d, and the
+bench checks the new edges as described above. With that commit's synchronizer put back under the
+new bench, all ten runs fail at the power-up reset with "ops_ready 1 after edge f+46 (r+5) of a vclk
+reset, expected low from f+2 to r+5". +test=vreset also reports a load dropped at edge r+2 and the
+NOP transfers of edges f+2 (missing) and r+6 (extra).
+
+With the three flops the ten runs pass and cover 539 of 539 lines and 208 of 211 branches. The
+branches left are the load-count update above and the scan_mode arms of both synchronizer outputs. The
+top-level mutant draw catches 29 of 30 and 18 of 20 in control logic, and its three survivors are the
+first three rows of the table below.
 
 Coverage and mutants
 --------------------

@@ -110,7 +110,7 @@ module vpu_ahb_slave (
   end
 
   // ERROR sequencer
-  // These two flops take no reset. During the internal reset, which includes the two cycles of
+  // These two flops take no reset. During the internal reset, which includes the three cycles of
   // synchronization after hrst_n rises, any transfer taken and any crossing data phase still
   // open start the two-cycle ERROR, because the master is not reset with this slave.
   assign in_reset = !hrst_n_sync;

@@ -194,7 +194,14 @@ module barrow_vpu_tb;
   bit     store_cancel_pending = 1;
   longint ops_ready_fall_edge = -1;
   longint ops_ready_rise_edge = -1;
+  realtime vreset_low_time = 0;
+  realtime vreset_high_time = 0;
+  realtime vrst_n_rise_time = -1;
   longint watchdog_cycles = 400000;
+
+  // NOPs offered in every cycle, and the edges at which one transferred
+  bit     offer_nops = 0;
+  bit     nop_edges[longint];
 
   // Host-visible state of the unit, as far as the bench knows it
   logic [63:0] pattern_model[16];
@@ -205,6 +212,12 @@ module barrow_vpu_tb;
   bit          swap_armed_model = 0;
 
   always @(posedge vclk) begin
+    if (vcycle + 1 == vreset_low_edge) begin
+      vreset_low_time = $realtime;
+    end
+    if (vcycle + 1 == vreset_high_edge) begin
+      vreset_high_time = $realtime;
+    end
     vcycle <= vcycle + 1;
   end
 
@@ -244,6 +257,7 @@ module barrow_vpu_tb;
           pending_loads[r] = 0;
         end
         store_cancel_pending = 1;
+        vrst_n_rise_time = -1;
         reset_host_model();
       end
       vrst_n = 0;
@@ -251,6 +265,7 @@ module barrow_vpu_tb;
     end
     else if (!vrst_n) begin
       vrst_n = 1;
+      vrst_n_rise_time = $realtime;
       vreset_high_edge = next_edge;
     end
     if (vreset_mode && vreset_high_edge >= 0 && vcycle >= vreset_high_edge) begin
@@ -259,28 +274,51 @@ module barrow_vpu_tb;
     monitor_in_reset = vreset_mode || (vreset_high_edge >= 0 && vcycle <= vreset_high_edge + 12);
   endfunction
 
-  // Bounds of the vclk reset at the ports
+  // An edge named from f, and from r once vrst_n has risen
+  function automatic string vreset_edge_text(longint edge_number);
+    string text;
+    text = $sformatf("f+%0d", edge_number - vreset_low_edge);
+    if (vreset_high_edge >= 0 && edge_number >= vreset_high_edge) begin
+      text = {text, $sformatf(" (r+%0d)", edge_number - vreset_high_edge)};
+    end
+    else if (vreset_high_edge >= 0) begin
+      text = {text, $sformatf(" (r-%0d)", vreset_high_edge - edge_number)};
+    end
+    return text;
+  endfunction
+
+  // Bounds of the vclk reset at the ports, with f the first edge that samples vrst_n low and r the
+  // first that samples it high. Each check looks at the ports just after edge vcycle.
   function automatic void check_reset_bounds();
-    if (vreset_low_edge >= 0 && ops_ready_fall_edge < 0 && ops_ready === 1'b0) begin
+    longint f;
+    longint r;
+    f = vreset_low_edge;
+    r = vreset_high_edge;
+    if (f >= 0 && ops_ready_fall_edge < 0 && ops_ready === 1'b0) begin
       ops_ready_fall_edge = vcycle;
     end
-    // The lanes leave reset three edges after the top logic, so no op may transfer before edge r+4
-    if (vcycle >= vreset_low_edge + 3 && (vreset_high_edge < 0 || vcycle <= vreset_high_edge + 2)) begin
+
+    // ops_ready is low from edge f+2 and high again from edge r+6, when nothing is outstanding
+    if (vcycle >= f + 2 && (r < 0 || vcycle <= r + 5)) begin
       if (ops_ready !== 1'b0) begin
-        fail("ops_ready high while the vclk side is in reset");
-      end
-      if (st_valid !== 1'b0) begin
-        fail("st_valid high while the vclk side is in reset");
+        fail($sformatf("ops_ready %b after edge %s of a vclk reset, expected low from f+2 to r+5",
+                       ops_ready, vreset_edge_text(vcycle)));
       end
     end
-    if (vreset_high_edge >= 0 && ops_ready_rise_edge < 0 && vcycle > vreset_high_edge + 1) begin
-      if (ops_ready === 1'b1) begin
-        ops_ready_rise_edge = vcycle;
-        monitor_enable = 1;
+    if (r >= 0 && ops_ready_rise_edge < 0 && vcycle >= r + 6) begin
+      if (ops_ready !== 1'b1) begin
+        fail($sformatf("ops_ready %b after edge r+%0d of a vclk reset, expected high again from r+6", ops_ready, vcycle - r));
       end
-      else if (vcycle >= vreset_high_edge + 10) begin
-        fail("ops_ready still low 10 edges after vrst_n was sampled high");
-        ops_ready_rise_edge = vcycle;
+      ops_ready_rise_edge = vcycle;
+      monitor_enable = 1;
+    end
+
+    // st_valid is low from edge f+3. The first op after the reset transfers at r+7 at the earliest and
+    // puts its store in the queue three edges later, so st_valid stays low up to r+9.
+    if (vcycle >= f + 3 && (r < 0 || vcycle <= r + 9)) begin
+      if (st_valid !== 1'b0) begin
+        fail($sformatf("st_valid %b after edge %s of a vclk reset, expected low from f+3 to r+9",
+                       st_valid, vreset_edge_text(vcycle)));
       end
     end
     if (store_cancel_pending && vcycle >= vreset_low_edge + 3 && st_valid === 1'b0) begin
@@ -318,6 +356,14 @@ module barrow_vpu_tb;
   endfunction
 
   function automatic void step_driver(longint next_edge);
+    if (offer_nops) begin
+      ops_valid = 1;
+      ops_data = nop_word();
+      if (ops_ready === 1'b1) begin
+        nop_edges[next_edge] = 1;
+      end
+      return;
+    end
     if (!driver_enable) begin
       ops_valid = 0;
       offering = 0;
@@ -351,6 +397,16 @@ module barrow_vpu_tb;
       ops_valid = 0;
       ops_data = {$urandom, $urandom};
     end
+  endfunction
+
+  // NOP with random unused fields and neither ld_en nor st_en
+  function automatic op_t nop_word();
+    op_t op;
+    op = {$urandom, $urandom};
+    op[47:44] = 4'(OP_NOP);
+    op[15] = 1'b0;
+    op[10] = 1'b0;
+    return op;
   endfunction
 
   function automatic int pick_delay();
@@ -451,11 +507,16 @@ module barrow_vpu_tb;
   function automatic void step_loads(longint next_edge);
     load_entry_t head;
     ld_valid = 0;
-    if (vreset_mode) begin
-      if (loads_in_reset && next_edge >= vreset_low_edge + 3 && vreset_high_edge < 0 && ($urandom % 2) == 0) begin
+
+    // Loads at the edges f+3 to r+2 must be ignored. The first and the last edges always get one.
+    if (loads_in_reset && next_edge >= vreset_low_edge + 3 && (vreset_high_edge < 0 || next_edge <= vreset_high_edge + 2)) begin
+      if (next_edge == vreset_low_edge + 3 || (vreset_high_edge >= 0 && next_edge > vreset_high_edge) || ($urandom % 2) == 0) begin
         ld_valid = 1;
         ld_data = {16{$urandom}};
       end
+      return;
+    end
+    if (vreset_mode) begin
       return;
     end
     if (inject_load) begin
@@ -1169,28 +1230,40 @@ module barrow_vpu_tb;
     end
   endtask
 
-  // The hclk side learns of the end of a vclk reset through a synchronizer, so a crossing access
-  // right after ops_ready rises may still get ERROR; we allow it four hclk cycles.
+  // Returns at an hclk falling edge such that an address phase presented there is taken at least
+  // cycles hclk periods after the given time
+  task automatic wait_hclk_after(realtime start, int cycles);
+    @(negedge hclk);
+    while ($realtime + hclk_period / 2.0 < start + cycles * hclk_period) begin
+      @(negedge hclk);
+    end
+  endtask
+
+  // A crossing access is served normally from four hclk cycles after edge r of a vclk reset and from
+  // edge k+3 of an hclk reset, so the next access is placed at the first hclk edge that both allow
   task automatic wait_vclk_side_ready();
     while (vreset_mode || ops_ready_rise_edge < 0) begin
       @(negedge vclk);
     end
-    wait_hclk(4);
+    wait_hclk_after(vreset_high_time, 4);
+    while (!hrst_n || u_ahb.hcycle + 1 < u_ahb.reset_high_edge + 3) begin
+      @(negedge hclk);
+    end
   endtask
 
   task automatic report_vreset();
     $display("vclk reset: low from edge %0d to %0d, ops_ready low from edge %0d, high again at edge %0d",
              vreset_low_edge, vreset_high_edge - 1, ops_ready_fall_edge, ops_ready_rise_edge);
-    if (ops_ready_fall_edge > vreset_low_edge + 3) begin
-      fail($sformatf("ops_ready fell %0d edges after vrst_n was sampled low", ops_ready_fall_edge - vreset_low_edge));
+    if (ops_ready_fall_edge > vreset_low_edge + 2) begin
+      fail($sformatf("ops_ready fell %0d edges after vrst_n was sampled low, expected 2 at most", ops_ready_fall_edge - vreset_low_edge));
     end
   endtask
 
+  // Returns when an access can be placed at edge k+3 at the earliest
   task automatic pulse_hreset(int cycles);
     @(negedge hclk);
     u_ahb.reset_cycles_left = cycles;
-    @(negedge hclk);
-    while (!hrst_n) begin
+    while (u_ahb.reset_cycles_left > 0 || !hrst_n) begin
       @(negedge hclk);
     end
     wait_hclk(3);
@@ -1344,17 +1417,31 @@ module barrow_vpu_tb;
     expect_write(pattern_offset(5, 1), 32'h89ab_cdef);
     expect_write(REG_SWAP, 32'h1);
 
-    // Random traffic, then the reset at its minimum length, with loads arriving during it
+    // Random traffic, then the reset at its minimum length, with loads arriving during it. The STATUS
+    // read is placed at the first hclk edge at least four hclk cycles after f, from which it must get ERROR.
     loads_in_reset = 1;
     start_random_traffic(400);
     wait_vclk(60 + int'($urandom % 100));
     fork
       vreset_mid_traffic(VRESET_MIN, 300);
       begin
-        wait_vclk(20);
-        ahb_access(0, REG_STATUS, '0, 3'd2, rdata, error);
-        if (!error) begin
-          fail("STATUS read during the vclk reset got OKAY, expected ERROR");
+        @(negedge vclk);
+        @(negedge vclk);
+        while (!vreset_mode || vcycle < vreset_low_edge) begin
+          @(negedge vclk);
+        end
+        wait_hclk_after(vreset_low_time, 4);
+        u_ahb.access(0, REG_STATUS, '0, 3'd2, 1'b1, rdata, error);
+        $display("STATUS read taken %0.3f hclk cycles after edge f of the vclk reset: %s",
+                 (u_ahb.marked_address_time - vreset_low_time) / hclk_period, error ? "ERROR" : "OKAY");
+        if (vrst_n_rise_time >= 0 && u_ahb.marked_address_time >= vrst_n_rise_time) begin
+          fail("bench: the STATUS read was taken after vrst_n rose");
+        end
+        else if (u_ahb.marked_address_time < vreset_low_time + 4.0 * hclk_period - 0.002) begin
+          fail("bench: the STATUS read was taken less than four hclk cycles after edge f");
+        end
+        else if (!error) begin
+          fail("STATUS read taken four hclk cycles after edge f of the vclk reset got OKAY, expected ERROR");
         end
         ahb_access(0, REG_ID, '0, 3'd2, rdata, error);
         if (error || rdata !== ID_VALUE) begin
@@ -1362,6 +1449,9 @@ module barrow_vpu_tb;
         end
       end
     join
+    while (vcycle < vreset_high_edge + 2) begin
+      @(negedge vclk);
+    end
     loads_in_reset = 0;
     finish_program("after vclk reset", 1);
     report_vreset();
@@ -1379,7 +1469,54 @@ module barrow_vpu_tb;
     end
     check_read(twiddle_offset(3, 7, 0));
     check_read(twiddle_offset(3, 7, 1));
+
+    // A second reset with a NOP offered in every cycle and nothing outstanding, so that only the reset
+    // holds ops_ready low. The last NOP must transfer at f+2 and the next one at r+7.
+    wait_vclk(8);
+    nop_edges.delete();
+    offer_nops = 1;
+    wait_vclk(10 + int'($urandom % 10));
+    pulse_vreset(VRESET_MIN);
+    while (vcycle < vreset_high_edge + 10) begin
+      @(negedge vclk);
+    end
+    offer_nops = 0;
+    report_vreset();
+    check_nop_transfers();
   endtask
+
+  // Each edge from the first NOP on has a transfer, except f+3 to r+6
+  function automatic void check_nop_transfers();
+    longint first;
+    longint last;
+    longint last_before;
+    longint next_after;
+    longint f;
+    longint r;
+    bit expected;
+    f = vreset_low_edge;
+    r = vreset_high_edge;
+    if (!nop_edges.first(first) || !nop_edges.last(last) || first > f || last < r + 8) begin
+      fail("bench: the NOP stream did not span the vclk reset");
+      return;
+    end
+    last_before = first;
+    next_after = last;
+    for (longint e = first; e <= last; e++) begin
+      expected = (e <= f + 2) || (e >= r + 7);
+      if (nop_edges.exists(e) != expected) begin
+        fail($sformatf("NOP %s at edge %s of a vclk reset, expected transfers up to f+2 and from r+7",
+                       expected ? "not transferred" : "transferred", vreset_edge_text(e)));
+      end
+      if (nop_edges.exists(e) && e < r) begin
+        last_before = e;
+      end
+      if (nop_edges.exists(e) && e >= r && e < next_after) begin
+        next_after = e;
+      end
+    end
+    $display("vclk reset with NOPs offered: last transfer at edge f+%0d, next at edge r+%0d", last_before - f, next_after - r);
+  endfunction
 
   task automatic test_hreset();
     logic [31:0] rdata;
@@ -1389,59 +1526,92 @@ module barrow_vpu_tb;
     u_ahb.noise_pct = 20;
 
     // The vclk side keeps running through every hclk reset
-    generate_program(1500, 5, 0, 0, 60);
+    generate_program(2300, 5, 0, 0, 60);
     start_program();
     host_done = 0;
     fork
       begin
-        for (int round = 0; round < 2; round++) begin
+        for (int round = 0; round < 3; round++) begin
           int entry;
           logic [31:0] value;
+          logic [31:0] expected;
+          bit late;
           entry = 8 + round;
 
-          // Traffic, then hrst_n low: in round 0 in the data phase of a crossing write, in round 1
-          // with an access placed inside the reset
+          // Traffic, then hrst_n low: in rounds 0 and 2 in the data phase of a crossing write or read,
+          // in round 1 with a read of ID placed at edge h+3, the first edge at which the slave is in reset
           for (int i = 0; i < 4; i++) begin
             expect_write(pattern_offset(12 + i, 0), $urandom);
             expect_write(pattern_offset(12 + i, 1), $urandom);
             check_read(pattern_offset(12 + i, 1));
           end
+          // A beat of the other slave may still hold the bus with wait states, and the accesses below
+          // are placed at exact edges, so we let it finish first
           u_ahb.noise_pct = 0;
+          wait_hclk(u_ahb.other_wait_max + 4);
           u_ahb.reset_pulse_length = HRESET_MIN;
-          if (round == 0) begin
+          if (round != 1) begin
             u_ahb.reset_after_accept = 1;
             value = $urandom;
-            u_ahb.access(1, pattern_offset(entry, 0), value, 3'd2, 1'b1, rdata, error);
+            if (round == 0) begin
+              u_ahb.access(1, pattern_offset(entry, 0), value, 3'd2, 1'b1, rdata, error);
+            end
+            else begin
+              u_ahb.access(0, pattern_offset(15, 1), '0, 3'd2, 1'b1, rdata, error);
+            end
             u_ahb.reset_after_accept = -1;
-            $display("hclk reset %0d: the write it cut off got %s", round, error ? "ERROR" : "OKAY");
-            if (!error) begin
-              fail("write whose data phase was open when the hclk reset began got OKAY, expected ERROR");
+            $display("hclk reset %0d: the %s it cut off got %s, its data phase ended at edge h+%0d", round,
+                     round == 0 ? "write" : "read", error ? "ERROR" : "OKAY", u_ahb.last_response_edge - u_ahb.reset_low_edge);
+            if (u_ahb.last_response_edge <= u_ahb.reset_low_edge + 3) begin
+              fail("bench: the access meant to be cut off by the hclk reset ended by edge h+3");
+            end
+            else if (!error) begin
+              fail($sformatf("%s whose data phase was open at edge h+3 of the hclk reset got OKAY, expected ERROR",
+                             round == 0 ? "write" : "read"));
             end
           end
           else begin
-            @(negedge hclk);
-            u_ahb.reset_cycles_left = HRESET_MIN;
-            wait_hclk(3);
-            ahb_access(0, REG_ID, '0, 3'd2, rdata, error);
-            if (!error) begin
-              fail("read taken while hrst_n was low got OKAY, expected ERROR");
+            fork
+              u_ahb.access_timed(1, 3, 0, REG_ID, '0, rdata, error, late);
+              begin
+                @(negedge hclk);
+                u_ahb.reset_cycles_left = HRESET_MIN;
+              end
+            join
+            if (late) begin
+              fail("bench: the ID read could not be placed at edge h+3 of the hclk reset");
+            end
+            else if (!error) begin
+              fail("ID read taken at edge h+3 of the hclk reset got OKAY, expected ERROR");
             end
           end
 
-          // Access in the first cycle after hrst_n rises: the slave is still in reset there
-          if (round == 0) begin
-            u_ahb.access_at_release(0, pattern_offset(3, 0), '0, rdata, error);
+          // Access after hrst_n rises: at edge k and k+2 the slave is still in reset, at k+3 it is not
+          case (round)
+            0: begin
+              u_ahb.access_timed(0, 0, 0, pattern_offset(3, 0), '0, rdata, error, late);
+            end
+            1: begin
+              u_ahb.access_timed(0, 2, 1, REG_SWAP, 32'h1, rdata, error, late);
+            end
+            default: begin
+              u_ahb.access_timed(0, 3, 0, pattern_offset(3, 0), '0, rdata, error, late);
+            end
+          endcase
+          $display("hclk reset %0d: %s at edge k+%0d got %s", round, round == 1 ? "write" : "read",
+                   u_ahb.timed_accept_edge - u_ahb.reset_high_edge, error ? "ERROR" : "OKAY");
+          if (late) begin
+            fail($sformatf("bench: the access after the hclk reset could not be placed at edge k+%0d", u_ahb.timed_delay));
           end
-          else begin
-            u_ahb.access_at_release(1, REG_SWAP, 32'h1, rdata, error);
+          else if (round < 2 && !error) begin
+            fail($sformatf("access taken at edge k+%0d of the hclk reset got OKAY, expected ERROR", u_ahb.timed_delay));
           end
-          $display("hclk reset %0d: %s in the first cycle after the release got %s", round, round == 0 ? "read" : "write",
-                   error ? "ERROR" : "OKAY");
-          if (!error) begin
-            fail("access taken in the first cycle after hrst_n rose got OKAY, expected ERROR");
-          end
-          if (u_ahb.release_late) begin
-            fail("bench: the access after the hclk reset could not be placed in the first cycle");
+          else if (round == 2) begin
+            void'(model_read(pattern_offset(3, 0), expected));
+            if (error || rdata !== expected) begin
+              fail($sformatf("read taken at edge k+3 of the hclk reset got %s %08h, expected OKAY %08h",
+                             error ? "ERROR" : "OKAY", rdata, expected));
+            end
           end
           u_ahb.noise_pct = 20;
           wait_hclk(4);
@@ -1697,6 +1867,65 @@ module barrow_vpu_tb;
       end
       wait_hclk(3);
       check_read(twiddle_offset(lane, 40 + k, 1));
+    end
+
+    // hrst_n pulse whose edge h comes zero to two edges before the address phase of a crossing write
+    // or read. The access is taken before the slave is in reset, and its request is dropped at h+3
+    // while the vclk side may still be busy with it.
+    for (int d = 0; d <= 2; d++) begin
+      for (int write = 0; write < 2; write++) begin
+        logic [63:0] old_word;
+        logic [63:0] new_word;
+        logic [31:0] low;
+        logic [31:0] high;
+        logic [31:0] new_high;
+        bit late;
+        bit error_high;
+        int lane;
+        int row;
+        lane = (2 * d + write) % 8;
+        row = 200 + 2 * d + write;
+        expect_write(twiddle_offset(lane, row, 0), $urandom);
+        expect_write(twiddle_offset(lane, row, 1), $urandom);
+        old_word = twiddle_model[!serve_bank_model][lane][row];
+        new_high = $urandom;
+        if (write) begin
+          expect_write(twiddle_offset(lane, 210, 0), $urandom);
+        end
+        wait_hclk(u_ahb.other_wait_max + 4);
+        fork
+          u_ahb.access_timed(1, d, write, twiddle_offset(lane, row, 1), new_high, rdata, error, late);
+          begin
+            @(negedge hclk);
+            u_ahb.reset_cycles_left = HRESET_MIN;
+          end
+        join
+        if (late) begin
+          fail($sformatf("bench: the crossing %s could not be placed at edge h+%0d of the hclk reset", write ? "write" : "read", d));
+        end
+        else if (!error) begin
+          fail($sformatf("crossing %s taken at edge h+%0d, with its data phase open at h+3, got OKAY, expected ERROR",
+                         write ? "write" : "read", d));
+        end
+        while (u_ahb.reset_cycles_left > 0 || !hrst_n) begin
+          @(negedge hclk);
+        end
+        wait_hclk(3);
+
+        // A cut-off write may or may not have taken effect, with the low half written last
+        ahb_access(0, twiddle_offset(lane, row, 0), '0, 3'd2, low, error);
+        ahb_access(0, twiddle_offset(lane, row, 1), '0, 3'd2, high, error_high);
+        if (error || error_high) begin
+          fail("twiddle read after an hclk reset got ERROR");
+        end
+        new_word = {high, low};
+        if (new_word !== old_word && !(write && new_word === {new_high, holding_model})) begin
+          fail($sformatf("twiddle word after a %s cut by hrst_n at edge h+%0d: %h, before %h", write ? "write" : "read",
+                         d, new_word, old_word));
+        end
+        twiddle_model[!serve_bank_model][lane][row] = new_word;
+        twiddle_known[!serve_bank_model][lane][row] = 1;
+      end
     end
     check_read(REG_ID);
     run_generated("after the reset sweeps", 120, 16, 0, 0);

@@ -51,11 +51,13 @@ module vpu_tb_ahb_master
 
   // Reset history, in hclk edges
   longint hcycle = 0;
+  realtime edge_time = 0;
   longint reset_low_edge = 0;
   longint reset_high_edge = -1;
   int resets_done = 0;
   int marked_accepts = 0;
   longint marked_accept_edge = -1;
+  realtime marked_address_time = 0;
   bit checking = 0;
   bit trace = 0;
 
@@ -63,10 +65,16 @@ module vpu_tb_ahb_master
     trace = $test$plusargs("trace");
   end
 
-  // Release beat: presented in the cycle in which hrst_n first reads high
-  beat_t release_beat;
-  bit release_beat_valid = 0;
-  bit release_late = 0;
+  // Timed beat: its address phase is placed a given number of edges after the first edge that
+  // samples hrst_n low (timed_from_fall) or high
+  beat_t timed_beat;
+  bit timed_beat_valid = 0;
+  bit timed_from_fall = 0;
+  int timed_delay = 0;
+  int timed_tag = -1;
+  longint timed_edge = -1;
+  longint timed_accept_edge = -1;
+  longint last_response_edge = -1;
 
   beat_t queue[$];
   int posted = 0;
@@ -112,6 +120,7 @@ module vpu_tb_ahb_master
 
   always @(posedge hclk) begin
     hcycle <= hcycle + 1;
+    edge_time = $realtime;
   end
 
   function automatic beat_t idle_beat();
@@ -164,6 +173,7 @@ module vpu_tb_ahb_master
                cycle_resp ? "ERROR" : "OKAY", data_beat.write ? data_beat.wdata : cycle_rdata);
     end
     if (data_beat.ours && data_beat.trans[1] && data_beat.tag >= 0) begin
+      last_response_edge = hcycle;
       if (data_beat.tag != completed) begin
         fail($sformatf("AHB responses out of order: tag %0d completed as %0d", data_beat.tag, completed));
       end
@@ -183,9 +193,13 @@ module vpu_tb_ahb_master
       data_valid = 1;
       accepted = presented;
       other_waits_left = presented.wait_states;
+      if (presented.ours && presented.tag >= 0 && presented.tag == timed_tag) begin
+        timed_accept_edge = hcycle;
+      end
       if (presented.marked) begin
         marked_accepts++;
         marked_accept_edge = hcycle;
+        marked_address_time = edge_time;
         if (reset_after_accept >= 0) begin
           pulse_countdown = reset_after_accept;
         end
@@ -209,6 +223,9 @@ module vpu_tb_ahb_master
     if (reset_cycles_left > 0) begin
       if (hrst_n) begin
         reset_low_edge = hcycle + 1;
+        if (timed_beat_valid && timed_from_fall && timed_edge < 0) begin
+          timed_edge = reset_low_edge + timed_delay;
+        end
         if (trace) begin
           $display("%0.3f ns hrst_n falls", $realtime);
         end
@@ -222,18 +239,20 @@ module vpu_tb_ahb_master
       end
       hrst_n = 1;
       reset_high_edge = hcycle + 1;
+      if (timed_beat_valid && !timed_from_fall && timed_edge < 0) begin
+        timed_edge = reset_high_edge + timed_delay;
+      end
       resets_done++;
-      release_late = release_beat_valid && address_valid;
     end
     if (!checking && resets_done > 0 && hcycle >= reset_high_edge + 2) begin
       checking = 1;
     end
 
     // Address phase
-    if (!address_valid && release_beat_valid && hrst_n) begin
-      address_beat = release_beat;
+    if (!address_valid && timed_beat_valid && timed_edge >= 0 && hcycle + 1 >= timed_edge) begin
+      address_beat = timed_beat;
       address_valid = 1;
-      release_beat_valid = 0;
+      timed_beat_valid = 0;
     end
     // A BUSY beat after the first beat of an undefined-length burst, which the master may then end
     if (!address_valid && noise_pct > 0 && accepted.ours && accepted.trans == NONSEQ && accepted.burst == 3'd1 && ($urandom % 2) == 0) begin
@@ -344,19 +363,30 @@ module vpu_tb_ahb_master
     response_error.delete(tag);
   endtask
 
-  // Access presented in the first cycle after hrst_n rises
-  task automatic access_at_release(input bit write, input logic [15:0] offset, input logic [31:0] wdata,
-                                   output logic [31:0] rdata, output bit error);
+  // Access whose address phase is taken delay edges after the first edge that samples hrst_n low
+  // (from_fall) or high. It must be called before that edge. late is set when the address phase was
+  // taken at another edge, because the call came too late or the bus was not free.
+  task automatic access_timed(input bit from_fall, input int delay, input bit write, input logic [15:0] offset,
+                              input logic [31:0] wdata, output logic [31:0] rdata, output bit error, output bit late);
     int tag;
-    release_beat = our_beat(NONSEQ, write, offset, wdata, 3'd2);
+    bit missed;
+    timed_beat = our_beat(NONSEQ, write, offset, wdata, 3'd2);
     tag = posted;
     posted++;
-    release_beat.tag = tag;
-    release_late = hrst_n;
-    release_beat_valid = 1;
+    timed_beat.tag = tag;
+    timed_tag = tag;
+    timed_from_fall = from_fall;
+    timed_delay = delay;
+    timed_accept_edge = -1;
+    missed = from_fall ? !hrst_n : hrst_n;
+    timed_edge = missed ? 0 : -1;
+    timed_beat_valid = 1;
     wait (completed > tag);
     rdata = response_data[tag];
     error = response_error[tag];
+    response_data.delete(tag);
+    response_error.delete(tag);
+    late = missed || timed_accept_edge != timed_edge;
   endtask
 
   // Two-beat INCR burst with BUSY beats between the beats

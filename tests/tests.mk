@@ -7,28 +7,44 @@ TESTS_OPENROAD = openroad -no_init -exit
 # Scan shift simulation. Point the netlists at the stitched lane and top, for example
 #   make scan-sim SCAN_LANE_NETLIST=build/vpu_lane/6_final.v SCAN_TOP_NETLIST=build/barrow_vpu/6_final.v
 # Left unset, they come from the unstitched scan databases by the stand-in stitching in tests/scan.
-SCAN_DIR = $(TESTS_DIR)/scan
+# SCAN_DIR moves every output, so that a run on another netlist leaves build/tests alone.
+SCAN_DIR ?= $(TESTS_DIR)/scan
 SCAN_STANDIN_LANE = $(SCAN_DIR)/standin/vpu_lane.v
 SCAN_STANDIN_TOP = $(SCAN_DIR)/standin/barrow_vpu.v
 SCAN_LANE_NETLIST ?= $(SCAN_STANDIN_LANE)
 SCAN_TOP_NETLIST ?= $(SCAN_STANDIN_TOP)
 SCAN_SIMULATOR ?= verilator
 SCAN_SEED ?= 1
-SCAN_JOBS ?= 2
+SCAN_JOBS ?= 4
+SCAN_LANE_CHAINS = 2
+SCAN_TOP_CHAINS = 21
 SCAN_SIM = $(TESTS_PYTHON) tests/scan/scan_sim.py --simulator $(SCAN_SIMULATOR) --seed $(SCAN_SEED) --jobs $(SCAN_JOBS)
 SCAN_STANDIN = tests/scan/standin_stitch.py tests/scan/standin_stitch.tcl tests/scan/netlist.py tests/scan/chains.py
 
-.PHONY: tests scan-sim scan-sim-lane scan-sim-top xprop-sim latency-sim
+# Routed netlists for sign-off: sign-off's own copy where it is newer than the flow's
+SCAN_SIGNOFF_DIR ?= build/signoff
+scan_newer = $(shell test -f $(1) -a $(1) -nt $(2) && echo $(1) || echo $(2))
+SCAN_FINAL_LANE = $(call scan_newer,$(SCAN_SIGNOFF_DIR)/vpu_lane/layout/final.v,$(LANE_DIR)/6_final.v)
+SCAN_FINAL_TOP = $(call scan_newer,$(SCAN_SIGNOFF_DIR)/barrow_vpu/layout/final.v,$(TOP_DIR)/6_final.v)
+
+.PHONY: tests scan-sim scan-sim-lane scan-sim-top scan-sim-final xprop-sim latency-sim
 
 tests: xprop-sim latency-sim scan-sim
 
 scan-sim: scan-sim-lane scan-sim-top
 
 scan-sim-lane: $(SCAN_LANE_NETLIST)
-	$(SCAN_SIM) --netlist $(SCAN_LANE_NETLIST) --top vpu_lane --work $(SCAN_DIR)/vpu_lane
+	$(SCAN_SIM) --netlist $(SCAN_LANE_NETLIST) --top vpu_lane --chains $(SCAN_LANE_CHAINS) --work $(SCAN_DIR)/vpu_lane
 
 scan-sim-top: $(SCAN_LANE_NETLIST) $(SCAN_TOP_NETLIST)
-	$(SCAN_SIM) --netlist $(SCAN_LANE_NETLIST) $(SCAN_TOP_NETLIST) --top barrow_vpu --work $(SCAN_DIR)/barrow_vpu
+	$(SCAN_SIM) --netlist $(SCAN_LANE_NETLIST) $(SCAN_TOP_NETLIST) --top barrow_vpu --chains $(SCAN_TOP_CHAINS) \
+	  --work $(SCAN_DIR)/barrow_vpu
+
+# The target builds no netlist, and a missing one fails the run
+scan-sim-final:
+	$(SCAN_SIM) --netlist $(SCAN_FINAL_LANE) --top vpu_lane --chains $(SCAN_LANE_CHAINS) --work $(SCAN_DIR)/final/vpu_lane
+	$(SCAN_SIM) --netlist $(SCAN_FINAL_LANE) $(SCAN_FINAL_TOP) --top barrow_vpu --chains $(SCAN_TOP_CHAINS) \
+	  --work $(SCAN_DIR)/final/barrow_vpu
 
 # Stand-in stitching: unstitched Verilog, a chain order by name, the order applied to the database
 $(SCAN_STANDIN_LANE): $(LANE_DIR)/1_scan.odb $(SCAN_STANDIN)

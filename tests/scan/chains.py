@@ -6,7 +6,7 @@ from pathlib import Path
 import netlist
 
 BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7")
-INVERTER = re.compile(r"^INV\w*_ASAP7")
+INVERTER = re.compile(r"^(INV|CKINVDC)\w*_ASAP7")
 LOCKUP = re.compile(r"^DLL\w*_ASAP7")
 SCAN_FLOP = re.compile(r"^SDF[HL]\w*_ASAP7")
 PLAIN_FLOP = re.compile(r"^(DFF|ASYNC_DFF)\w*_ASAP7")
@@ -44,6 +44,7 @@ class Tracer:
     def __init__(self, design):
         self.design = design
         self.kind = [self.classify(cell) for cell, name, pins in design.cells]
+        self.parity = {}
         self.port_of_net = {}
         for bit, (direction, net) in design.ports.items():
             self.port_of_net.setdefault(net, []).append(bit)
@@ -113,7 +114,10 @@ class Tracer:
         return targets
 
     def chain(self, scan_in, scan_out):
-        """Flops from scan_in to scan_out in shift order, the inversions, and an error or None."""
+        """Flops from scan_in to scan_out in shift order, the inversions, and an error or None.
+
+        parity[flop] keeps the inversions from scan_in to the flop's SI, modulo 2.
+        """
         flops = []
         inversions = 0
         visited = set()
@@ -134,6 +138,7 @@ class Tracer:
                 return flops, inversions, f"chain loops back to {self.cell_name(target)}"
             visited.add(target)
             flops.append(target)
+            self.parity[target] = inversions % 2
             inversions += 1
             net = self.pin_net(target, "QN")
 

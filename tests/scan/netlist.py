@@ -33,6 +33,7 @@ class Module:
         self.ports = []
         self.directions = {}
         self.widths = {}
+        self.nets = set()
         self.instances = []
         self.assigns = []
 
@@ -139,6 +140,7 @@ class Parser:
                 width = self.range() if self.peek() == "[" else None
                 while True:
                     name = self.take()
+                    module.nets.add(name)
                     if width is not None:
                         module.widths[name] = width
                     if token != "wire":
@@ -176,7 +178,11 @@ def read_modules(paths):
     modules = {}
     for path in paths:
         with open(path) as handle:
-            modules.update(Parser(handle.read()).modules())
+            found = Parser(handle.read()).modules()
+        for name in found:
+            if name in modules:
+                raise ValueError(f"module {name} is defined again in {path}")
+        modules.update(found)
     return modules
 
 
