@@ -114,7 +114,8 @@ set_input_delay {*}$hclk_outside -max 2000 $hclk_scan_in
 set_input_delay {*}$hclk_outside -min 0 $hclk_scan_in
 set_output_delay {*}$hclk_outside -max 2000 $hclk_scan_out
 set_output_delay {*}$hclk_outside -min 0 $hclk_scan_out
-# Scan data moves only in shift mode, which times these ports, and scan_en is held low here.
-set_false_path -from [get_ports scan_in*]
+# Scan data moves only in shift mode, which times these ports, and scan_en is held low here. Hold is
+# kept, so that the flow, which leaves scan_en free, repairs the scan inputs' hold as shift needs it.
+set_false_path -setup -from [get_ports scan_in*]
 # Scan outputs carry no functional data, as for scan_in
 set_false_path -to [get_ports scan_out*]

@@ -538,8 +538,8 @@ Targets
 RTL freeze
 ----------
 
-RTL freeze is declared for both levels with the RTL of the first full pass, in which both levels were
-routed, streamed and run through sign-off. The last changes before it came from that pass: the third
+RTL freeze is declared for both levels at commit ec1caf7, with the RTL of the first full pass, in
+which both levels were routed, streamed and run through sign-off. The last changes before it came from that pass: the third
 flop of the reset synchronizer (the first stage fed logic, which the crossing check found), and the
 circular store queue (st_ready on the shift queue's gate enables missed setup by 206 ps).
 

@@ -122,3 +122,19 @@ simulation in Icarus in which no control output may be unknown after reset, a la
 the farthest lane, flat timing across both levels (``flow/flat/``), and the floorplan checks of both
 levels (``flow/check_floorplan.py``, ``flow/check_floorplan_top.py``) with the CI gate on the placed
 lane (``flow/placed_check.tcl``). Each of them was seen to fail once on a deliberately bad input.
+
+The scan simulation (``tests/scan/``) builds the final netlists with the kit's cell models in
+Verilator, shifts a seeded pattern through every chain for twice the longest chain, lowers scan_en for
+one capture edge with scan_mode held at 1, and shifts out. Every flop that the scripts can predict is
+checked at the output: before the capture it must show the bit shifted into it, and at the capture it
+must take D as computed from the Liberty functions when its clock gates are open, or keep its bit when
+one is closed. Flops fed by a synchronizer, an SRAM output or a flop outside the chains are not
+predicted. On the previous routed top (all 21 chains, 30,166 scan flops) 29,500 flops were predicted
+and all matched, 666 were not predicted (640 SRAM read registers in the lanes and 26 flops of the
+crossing), and a copy with one scan input rewired failed with a broken chain 17. The capture is
+exercised at one edge and one seed, with both clocks from one source, so lockup behaviour between
+two independent clocks is not tested.
+
+The floorplan checks run on the final layouts in ``make signoff``: the outline and its aspect, the row
+channels, the lane utilization, the pin sides and order, the routing layers of every routed net, and
+the share of SLVT cells (at most 25% of the standard cells at each level).

@@ -68,7 +68,22 @@ queue the failing paths run from st_ready to the read pointers of the slices far
 640 ps in all against 477 ps, and the capture flops sit 60 ps before the mean. Hold was met at both
 corners after the tree.
 
-Open: the st_ready broadcast. Repair buffers it as a chain of small buffers at about 2.5 ps/um, where
-the clock trunk runs at about 1 ps/um with BUFx12 every 55 um. A chain of strong buffers up and down
-the strip for the st_ready and ld_valid broadcasts, and later clocking of the read pointers within the
-port-skew target, are the next steps.
+Buffer chains
+-------------
+
+The placement stage now removes the synthesis buffers in the first levels behind st_ready and ld_valid
+and gives each broadcast a chain of BUFx16f, one every 110 um up and down the strip from its driver,
+with the loads of each segment on its node (flow/top/fishbone.tcl). The chained nets are kept from
+repair_design and released for repair_timing, whose unbuffering stops on a kept net (ODB-0372). Run 4
+(build/barrow_vpu_v4, commit 796ea3a) against run 3 on the same netlist::
+
+    placement, ideal clock   run 3 -208.9 ps    run 4 -17.9 ps
+    clock tree, SS           run 3 -255.4 ps    run 4 -63.7 ps   (TNS -7,035 against -1,215)
+    global route, SS         run 3 -170.0 ps    run 4 -50.5 ps   (TNS -8,888 against -1,707)
+
+The paths left at global route still run from st_ready to the read pointers, now of the southern
+slices 0 to 2, whose chain has the most nodes. Hold was met at both corners in both runs.
+
+Repair had buffered the broadcast as a chain of small buffers at about 2.5 ps/um, where the clock
+trunk runs at about 1 ps/um with BUFx12 every 55 um; the chains bring the broadcast close to the
+trunk's speed.

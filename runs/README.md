@@ -20,3 +20,10 @@ beside this file.
 | top-cts | e28fe99 | barrow_vpu | clock tree | -239.7 | -13,418 | -59.9 | | | | top_clock_tree.rst |
 | top-grt | e28fe99 | barrow_vpu | global route | -215.4 | -14,840 | -72.9 | 0 | | | top_clock_tree.rst |
 | top-route, top-final | e28fe99 and later | barrow_vpu | GDS (extracted) | -216.0 | -20,186 | -78.5 (SS), -66.5 (FF) | 0 | 0 (router) | | top_clock_tree.rst |
+| top-cts 2 (shift queue) | 12198b1 without the queue change | barrow_vpu | clock tree, second structure | -205.8 | -16,088 | +14.0 (SS), +5.7 (FF) | | | | top_clock_tree_2.rst |
+| top-cts 3 | 12198b1 | barrow_vpu | clock tree | -255.4 | -7,035 | +10.8 (SS), +4.8 (FF) | | | | top_clock_tree_2.rst |
+| top-grt 3 | 12198b1 | barrow_vpu | global route | -170.0 | -8,888 | +5.9 (SS), +0.9 (FF) | 0 | | | top_clock_tree_2.rst |
+| top-route 3, eco, final | 12198b1, ECO by sizing from 796ea3a | barrow_vpu | GDS (extracted, before sign-off) | -188.5 | -5,089 | +13.5 (SS), +1.0 (FF) | 0 | 0 (router) | | top_signoff.rst |
+| top-place 4 (buffer chains) | 796ea3a | barrow_vpu | placement | -17.9 | | | | | | top_clock_tree_2.rst |
+| top-cts 4 | 796ea3a | barrow_vpu | clock tree | -63.7 | -1,215 | +10.8 (SS), +3.6 (FF) | | | | top_clock_tree_2.rst |
+| top-grt 4 | 796ea3a | barrow_vpu | global route | -50.5 | -1,707 | +10.7 (SS), +2.2 (FF) | 0 | | | top_clock_tree_2.rst |
