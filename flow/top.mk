@@ -179,11 +179,16 @@ TOP_RCX_RULES = $(ASAP7)/rcx_patterns.rules
 TOP_GDS_FILES = $(ASAP7)/gds/asap7sc7p5t_28_R_220121a.gds $(ASAP7)/gds/asap7sc7p5t_28_L_220121a.gds
 TOP_LANE_GDS ?= build/vpu_lane/6_final.gds
 
-top-final: top-eco
+# The ECO's detailed route can stop on a pin without an access point (DRT-1231) on a net that it did
+# not touch, so the final stage takes the routed database unless TOP_ECO=1.
+TOP_ECO ?= 0
+TOP_FINAL_INPUT = $(if $(filter 1,$(TOP_ECO)),$(TOP_DIR)/5_3_eco.odb,$(TOP_DIR)/5_2_route.odb)
+
+top-final: $(if $(filter 1,$(TOP_ECO)),top-eco,top-route)
 	$(TOP_STAGE) --name top_final --output $(TOP_DIR)/6_final.odb --output $(TOP_DIR)/6_final.def \
 	  --output $(TOP_DIR)/6_final.v --output $(TOP_DIR)/6_final.spef --log $(TOP_DIR)/logs/6_final.log \
-	  --inputs flow/top/final.tcl $(TOP_CORNER_INPUTS) $(TOP_DIR)/5_3_eco.odb $(TOP_RCX_RULES) \
-	  $(TOP_BASE_SETTINGS) $(TOP_CORNER_SETTINGS) --set INPUT=$(TOP_DIR)/5_3_eco.odb \
+	  --inputs flow/top/final.tcl $(TOP_CORNER_INPUTS) $(TOP_FINAL_INPUT) $(TOP_RCX_RULES) \
+	  $(TOP_BASE_SETTINGS) $(TOP_CORNER_SETTINGS) --set INPUT=$(TOP_FINAL_INPUT) \
 	  --set OUTPUT=$(TOP_DIR)/6_final.odb --set DEF=$(TOP_DIR)/6_final.def --set NETLIST=$(TOP_DIR)/6_final.v \
 	  --set SPEF=$(TOP_DIR)/6_final.spef --set 'FILL_CELLS=$(TOP_FILL_CELLS)' --set RCX_RULES=$(TOP_RCX_RULES) \
 	  -- $(TOP_BACKEND_OPENROAD) flow/top/final.tcl

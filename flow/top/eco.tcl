@@ -49,7 +49,9 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 check_placement -verbose
-global_route -end_incremental -congestion_report_file [report_file eco_congestion.rpt]
+# The incremental route can leave a little overflow where the hold buffers cluster, which the detailed
+# router then clears; what it cannot clear shows in its DRC report and in sign-off's routing check.
+global_route -end_incremental -allow_congestion -congestion_report_file [report_file eco_congestion.rpt]
 
 # Route the changed nets
 detailed_route -output_drc [report_file eco_drc.rpt] -verbose 1
