@@ -71,7 +71,9 @@ row_top = [box[2 * row].yMax() for row in range(4)]
 channels = []
 for row in range(3):
     channels.append((row_top[row], box[2 * row + 2].yMin()))
-band = [b.getBBox() for b in block.getBlockages() if b.getBBox().yMin() == row_top[3]]
+# Global route moves the lanes of rows 1 and 3 onto the M4 tracks, by up to one track.
+track = block.getDbUnitsPerMicron() * 0.048
+band = [b.getBBox() for b in block.getBlockages() if abs(b.getBBox().yMin() - row_top[3]) <= track]
 if not band:
     fail("no cell-free band along the south side of the north region")
 else:

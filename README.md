@@ -15,13 +15,14 @@ region, and the cell-free row channels (beige). Right, one placed lane: register
 blue, butterfly green, SRAM read registers purple, the two SRAMs grey. Only flops keep their unit's
 name after synthesis, so the other cells are drawn black.
 
-The design is **not signed off**. Both levels are placed at full size on the planned floorplan, eight
-lanes and sixteen SRAMs, within 51 ps of the period at SS. The lane partition is routed, streamed and
-signed off: `signoff run signoff/vpu_lane.toml` gave **SIGNOFF PASS vpu_lane** (28 checks passed, six
-not applicable) at commit 487af3c. The top is routed with no router violations and
-streamed, but its first clock tree leaves it 216 ps short of setup at SS and 78.5 ps short of hold
-(extracted), so the top's sign-off, flat timing on extracted parasitics and the hand-off views are
-open.
+The design is **not signed off**. Both levels are routed, streamed and run through the whole
+sign-off. The lane partition passes: `signoff run signoff/vpu_lane.toml` gave **SIGNOFF PASS
+vpu_lane** at commit 487af3c (28 checks passed, six not applicable). The top level is routed with no
+router violations on the clock tree and pin plan of this session (every register balanced to one
+latency, vclk and the load and store handshakes in the middle of the west edge), but it misses setup
+at SS on the st_ready broadcast, hold on the scan inputs, and the slew limit on the plain channel wires
+from the lanes to the west strip. Every miss of its sign-off run is listed in `signoff/pending` with
+its figure. RTL freeze is declared (see below).
 
 ## Targets and results
 
@@ -32,7 +33,7 @@ Figures come from the runs named in the last column; `runs/README.md` lists ever
 | 4,096-point FFT | 3,300 cycles at most | 2,129 cycles | signoff bench, +test=workload, 88937d6 and later |
 | Throughput, store in every op | 1 op per cycle | 1.000 | signoff bench, +test=store_rate |
 | Lane size | about 28,000 cells | 28,782 synthesized, 28,009 placed (no taps) | lane-synth, lane-place, 0d4b62c |
-| Top size | about 18,000 cells | 32,502 synthesized, 39,216 placed (no taps) | top-synth, top-place, 0a45801 |
+| Top size | about 18,000 cells | 31,064 synthesized (circular store queue, three-flop reset synchronizers) | top-synth, 12198b1 and ec1caf7 |
 | Cells placed, both levels | about 242,000 | 263,288 without taps (8 x 28,009 + 39,216) | lane-place, top-place |
 | Lane utilization | 54% | 54.3% placed, 56.3% routed (hold buffers) | lane-place 0d4b62c, signoff full run 2 |
 | Lane setup at SS, placed | within 51 ps of 1,017.25 ps | WNS +5.4 ps (ideal clock, 5% OCV, 30 ps uncertainty) | lane-place, 0d4b62c |
@@ -40,8 +41,8 @@ Figures come from the runs named in the last column; `runs/README.md` lists ever
 | Lane hold at SS and FF | 0 ps | +30.3 ps (SS), +6.0 ps (FF) | signoff vpu_lane, full run 2 |
 | Lane DRC, LVS, routing | clean | 0 violations, pass | signoff vpu_lane, full run 2 |
 | Lane clock-pin slew at TT | 60 ps | 34.8 ps | signoff vpu_lane, full run 2 |
-| Top setup at SS, placed | within 51 ps | WNS -2.44 ps (-228.5 before repair_timing) | top-place, 0a45801 |
-| Top setup and hold, routed | 0 ps | SS setup -216.0 ps, SS hold -78.5 ps, FF hold -66.5 ps (extracted, not signed off) | top-final, e28fe99 and later |
+| Top setup at SS, placed | within 51 ps | WNS -17.9 ps (ideal clock; -208.9 without the buffer chains) | top-place 4, 796ea3a |
+| Top setup and hold, routed | 0 ps | SS setup -88.4 ps, SS hold -76.4 ps, FF hold -52.4 ps (flow's extraction, func) | top-final 4 (flow of cc9a787, SDC of ad503e6) |
 | Outline | 1.8:1, long west edge | 259.650 x 467.370 um, 1.8000 | top-floorplan, check_floorplan_top PASS |
 | Channels between lanes | 12 um at most | 11.88 um, cell-free | top-floorplan |
 | SLVT | 25% of cells at most | 0% at both levels (no SLVT library is loaded) | lane-synth, top-synth |
@@ -53,27 +54,54 @@ Figures come from the runs named in the last column; `runs/README.md` lists ever
 ## What is closed and what is open
 
 Closed: the specification (doc/plan.rst, doc/interface.rst) and its review table
-(doc/design_review.rst), the reference model with its static FFT schedule, the RTL of both levels,
-the self-checking testbench (ten runs, all passing on RTL), both levels through placement, and the
-lane partition through routing, GDS, its abstract and a whole sign-off run (SIGNOFF PASS vpu_lane).
-RTL freeze is not declared yet.
+(doc/design_review.rst, with the reviews of this session's clock and store-queue changes), the
+reference model with its static FFT schedule, the RTL of both levels, the self-checking testbench (ten
+runs, all passing on the frozen RTL), and the lane partition through routing, GDS, its abstract and a
+whole sign-off run (SIGNOFF PASS vpu_lane).
 
-Run and passing: signoff `lock,design,bench` at both levels, `mutants` at both levels (top 29 of 30
-and 18 of 20 in control logic; lane 28 of 30 and 20 of 20), `coverage` at the top (90% of lines and
-branches reached), and `signoff --early` on both placed databases.
+RTL freeze is declared at commit ec1caf7. The die outline of the final floorplan is 259.650 x
+467.370 um (121,352.6 um², height to width 1.8000) for the top and 99.144 x 99.360 um for the lane
+(doc/plan.rst, section RTL freeze). An RTL change now needs a reason from a report, a review or a
+failing test.
 
-Also run: the four-state reset simulation (pass), the latency measurement (pass), and the scan shift
-simulation: through the two chains of the final routed lane netlist (pass, 1,521 flops each, capture
-at one edge), and through all 21 chains of netlists stitched by a stand-in (pass). The top's final
-stitched netlist has not been simulated.
+Run on the routed top (build/barrow_vpu_v4, see runs/top_signoff.rst), all from this session:
 
-Open: the top's timing after its first clock tree (extracted: setup -216.0 ps and hold -78.5 ps at
-SS, hold -66.5 ps at FF; the strip arrives at 542 to 660 ps while the lane clock pins arrive at 166 to
-362 ps, see runs/top_clock_tree.rst), the KLayout deck and the whole sign-off run of the top, the
-hand-off views, and flat timing on extracted parasitics.
-Three top-level and two lane-level mutants survive; each changes no output that the specification
-defines, by the arguments in doc/verification.rst, which no formal tool has checked. Each miss of a whole
-sign-off run will be listed in `signoff/pending` with its figure.
+* `signoff run signoff/barrow_vpu.toml` in full, both modes, power and IR on the workload. What it
+  failed is listed in `signoff/pending`, one row an item, with its figure.
+* Flat timing across both levels with extracted parasitics, SS and FF, func and shift
+  (`make flat-timing`): it fails, worst setup -258.9 ps and worst hold -74.3 ps at SS (build/flat).
+* The scan shift simulation through all 21 chains of the final netlists, with a capture across the
+  mode change (`make scan-sim-final`).
+* The floorplan checks of both levels on the final layouts (outline, channels, utilization, pins,
+  routing layers, SLVT share).
+* CI (`.ci/run`, with an empty HOME, from a fresh clone of ad503e6): passed in 42 minutes on a loaded
+  machine. CI now runs coverage at both levels.
+
+Also run and passing: the four-state reset simulation and the latency measurement (load 3 cycles,
+permute 7) on the frozen RTL; mutants at both levels (top 29 of 30 and 18 of 20 in control logic,
+lane 28 of 30 and 20 of 20); coverage at the top 100% of lines and 98.6% of branches.
+
+Open, with the figures of that run:
+
+* Top setup at SS, -88.4 ps over 189 endpoints: lane xbo_data into the crossbar, and st_ready into
+  the read pointers of the southern slices.
+* Top hold on scan_in[16], -74.3 ps at SS: the scan inputs' hold was hidden from repair by a false
+  path until after global route, and the ECO stage that would repair it stopped with DRT-1231
+  (a pin without access point) on the routed database. `make` therefore runs the final stage on the
+  routed database unless TOP_ECO=1.
+* Top slew and capacitance on the plain channel wires between the lanes and the west strip (2,582
+  pins over 0.32 ns at SS, worst 1.03 ns). The plan keeps these wires unbuffered across a cell-free
+  channel; up to about 250 um from an east lane that does not meet the limit.
+* Flat timing: the lanes' registers are clocked about 215 ps after the north region's, because the
+  lane abstract gives a fixed insertion delay whatever the slew at its clock pin.
+* Top clock-pin slew at TT, 116.2 ps against 60 ps on 4,072 of 5,936 pins: the upsized clock gates
+  drive up to 40 registers each with no buffer below them.
+* Lane utilization 56.3% routed against the plan's 54%.
+* Three top-level and two lane-level mutants survive; each changes no output that the specification
+  defines, by the arguments in doc/verification.rst, which no formal tool has checked.
+* The SDC sets no slew limit on clock paths, so no script of our own reads clock-tree slews; sign-off's
+  clocks and electrical checks read them against Liberty's limits and the kit's 60 ps at TT, which is
+  how the gate slews above were found.
 
 ## Using the repository
 

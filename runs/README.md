@@ -27,3 +27,4 @@ beside this file.
 | top-place 4 (buffer chains) | 796ea3a | barrow_vpu | placement | -17.9 | | | | | | top_clock_tree_2.rst |
 | top-cts 4 | 796ea3a | barrow_vpu | clock tree | -63.7 | -1,215 | +10.8 (SS), +3.6 (FF) | | | | top_clock_tree_2.rst |
 | top-grt 4 | 796ea3a | barrow_vpu | global route | -50.5 | -1,707 | +10.7 (SS), +2.2 (FF) | 0 | | | top_clock_tree_2.rst |
+| top-route 4, final (TOP_ECO=0) | 796ea3a, SDC of ad503e6, final of cc9a787 | barrow_vpu | GDS (flow's extraction) | -88.4 | -6,360 | -76.4 (SS), -52.4 (FF) | 0 | 0 (router) | | top_signoff.rst |
