@@ -83,3 +83,12 @@ to put both near 598 ps: the abstract gives the lane's insertion delay as one fi
 path then spends about 330 ps in four repeaters over the 400 um to the north region.
 The worst FF hold path runs from a load register in the strip to lane 2's load_data over the channel,
 where no hold buffer may stand. Both are open.
+
+Scan simulation
+---------------
+
+`make scan-sim-top` on the final netlists of run 4 and the lane (build/tests/scan_v4): 284,125 cells,
+30,260 scan flops in 21 chains (16 lane chains of 1,521, top vclk chains of 1,448, 1,448, 1,448 and
+1,447, the hclk chain of 133). Every chain shifted its pattern through at its traced length, and at
+the capture edge (3,107) every predicted flop took the predicted value: SCAN PASS, 0 wrong. The flops
+left unpredicted are the lanes' SRAM read registers and 27 flops of the crossing fed by synchronizers.

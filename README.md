@@ -7,17 +7,19 @@ multiplies or one 16-sample permute. It is built in ASAP7 as two levels, the lan
 placed eight times, and the top level `barrow_vpu` with the permute crossbar, the op dispatcher, the
 west-edge load and store registers and the AHB-Lite slave on hclk.
 
-<img src="runs/top_place.png" width="150" alt="Placed top level"> <img src="runs/lane_place.png" width="270" alt="Placed lane">
+<img src="runs/top_final.png" width="150" alt="Routed top level"> <img src="runs/lane_place.png" width="270" alt="Placed lane">
 
-Left, the placed top: eight lanes (grey), the west strip (red), the crossbar groups beside each lane
-in the spine (blue), the dispatcher (green) and the AHB slave with its crossing (purple) in the north
-region, and the cell-free row channels (beige). Right, one placed lane: register bank red, twiddle unit
-blue, butterfly green, SRAM read registers purple, the two SRAMs grey. Only flops keep their unit's
-name after synthesis, so the other cells are drawn black.
+Left, the routed top (run 4): eight lanes (grey), the west strip (red), the crossbar groups beside each
+lane in the spine (blue), the dispatcher (green) and the AHB slave with its crossing (purple) in the
+north region, clock buffers (orange), and the cell-free row channels (beige). Right, one placed lane:
+register bank red, twiddle unit blue, butterfly green, SRAM read registers purple, the two SRAMs grey.
+Only flops keep their unit's name after synthesis, so the other cells are drawn black.
 
 The design is **not signed off**. Both levels are routed, streamed and run through the whole
 sign-off. The lane partition passes: `signoff run signoff/vpu_lane.toml` gave **SIGNOFF PASS
-vpu_lane** at commit 487af3c (28 checks passed, six not applicable). The top level is routed with no
+vpu_lane** at commit 487af3c (28 checks passed, six not applicable), and again at cc9a787 on the same
+GDS with this session's testbench and top RTL, which its bench runs (its figures within 2% of the
+recorded ones). The top level is routed with no
 router violations on the clock tree and pin plan of this session (every register balanced to one
 latency, vclk and the load and store handshakes in the middle of the west edge), but it misses setup
 at SS on the st_ready broadcast, hold on the scan inputs, and the slew limit on the plain channel wires
@@ -71,7 +73,8 @@ Run on the routed top (build/barrow_vpu_v4, see runs/top_signoff.rst), all from 
 * Flat timing across both levels with extracted parasitics, SS and FF, func and shift
   (`make flat-timing`): it fails, worst setup -258.9 ps and worst hold -74.3 ps at SS (build/flat).
 * The scan shift simulation through all 21 chains of the final netlists, with a capture across the
-  mode change (`make scan-sim-final`).
+  mode change: SCAN PASS, 30,260 scan flops, the top's vclk chains 1,447 to 1,448 long and the hclk
+  chain 133.
 * The floorplan checks of both levels on the final layouts (outline, channels, utilization, pins,
   routing layers, SLVT share).
 * CI (`.ci/run`, with an empty HOME, from a fresh clone of ad503e6): passed in 42 minutes on a loaded
@@ -96,6 +99,8 @@ Open, with the figures of that run:
   lane abstract gives a fixed insertion delay whatever the slew at its clock pin.
 * Top clock-pin slew at TT, 116.2 ps against 60 ps on 4,072 of 5,936 pins: the upsized clock gates
   drive up to 40 registers each with no buffer below them.
+* The hand-off views: `make handoff` built every view of both levels from the previous routed top in
+  a trial, but not yet from this run's top.
 * Lane utilization 56.3% routed against the plan's 54%.
 * Three top-level and two lane-level mutants survive; each changes no output that the specification
   defines, by the arguments in doc/verification.rst, which no formal tool has checked.
@@ -111,10 +116,12 @@ platform at `$FLOW_HOME/platforms/asap7`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (about 30 minutes): model self-test and case check, lint in Yosys and Verilator, `signoff run --only lock,design,bench,mutants` at both levels, the lane flow through placement with its floorplan check and the gate on unconstrained endpoints, unmatched constraints, macros and supplies, the top placed on the placed lane's abstract with its floorplan check, and `signoff run --early` on both placed databases |
-| `make` | Every result from the committed files: the lane through GDS and its abstract, the top through placement (the top's back-end stages are `make top-route` and after) |
-| `make tests` | The project's own checks: scan shift, four-state reset, latency (`make flat-timing` for flat timing) |
-| `make signoff` | The whole sign-off of both levels (hours) |
+| `make ci` | The test command (about 30 to 40 minutes): model self-test and case check, lint in Yosys and Verilator, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the lane flow through placement with its floorplan check and the gate on unconstrained endpoints, unmatched constraints, macros and supplies, the top placed on the placed lane's abstract with its floorplan check, and `signoff run --early` on both placed databases |
+| `make` | Every result from the committed files: both levels through GDS and the lane's abstract. The top's ECO stage runs with `TOP_ECO=1` |
+| `make handoff` | The hand-off views of both levels in build/handoff: GDS, LEF, Liberty at SS, TT and FF (one corner a session), netlist, SPEF and SDC |
+| `make tests` | The project's own checks on the RTL and stand-in netlists: scan shift, four-state reset, latency |
+| `make flat-timing` | Flat timing of both final netlists with extracted parasitics, SS and FF, func and shift |
+| `make signoff` | The whole sign-off of both levels, then the four-state and latency simulations, the scan simulation and flat timing on the final netlists, and the floorplan checks on the final layouts (hours) |
 | `make cases` | Regenerates tests/cases from the reference model |
 
 `build/` holds every result and is never committed. A stage is rerun when the content of its inputs
@@ -127,9 +134,9 @@ or settings changes (flow/stage.py).
 | rtl/ | SystemVerilog, one module per file |
 | tb/ | the testbench and the project's fakeram_256x64 model |
 | model/ | the bit-exact reference model and FFT schedule (Python) |
-| tests/cases/ | test inputs generated by model/ |
 | constraints/ | SDC of each level by mode |
-| flow/ | synthesis, scan, floorplan, power grid, placement and abstract stages |
-| signoff/ | sign-off configuration and the specification's limits |
-| doc/ | plan, interface and design review |
+| flow/ | every stage of both levels from synthesis to GDS, the abstracts, flat timing and the hand-off views |
+| tests/ | scan shift simulation, four-state reset and latency benches, and the generated cases |
+| signoff/ | sign-off configuration, the specification's limits and the pending list |
+| doc/ | plan, interface, integration notes, verification and design review |
 | runs/ | run records and layout pictures |
