@@ -42,8 +42,8 @@ README and signoff/pending quote. What failed:
      - Cause
    * - slack, setup func SS
      - -88.4 ps, 189 of 14,023 endpoints, TNS -6.05 ns
-     - lane xbo_data into the crossbar's sample flops, and st_ready into the read pointers of the
-       southern slices
+     - worst on lane xbo_data into the crossbar's sample flops; at global route the worst were
+       st_ready into the read pointers of slices 0 to 2 (-50.5 ps)
    * - slack, output setup func SS
      - -23.8 ps, 23 of 548 endpoints
      - read pointer through the six-way selection to st_data

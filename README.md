@@ -22,8 +22,8 @@ GDS with this session's testbench and top RTL, which its bench runs (its figures
 recorded ones). The top level is routed with no
 router violations on the clock tree and pin plan of this session (every register balanced to one
 latency, vclk and the load and store handshakes in the middle of the west edge), but it misses setup
-at SS on the st_ready broadcast, hold on the scan inputs, and the slew limit on the plain channel wires
-from the lanes to the west strip. Every miss of its sign-off run is listed in `signoff/pending` with
+at SS by up to 88.4 ps, hold on the scan inputs, the clock-pin slew limit behind the upsized clock
+gates, and the slew limit on the plain channel wires from the lanes to the west strip. Every miss of its sign-off run is listed in `signoff/pending` with
 its figure. RTL freeze is declared (see below).
 
 ## Targets and results
@@ -86,8 +86,8 @@ lane 28 of 30 and 20 of 20); coverage at the top 100% of lines and 98.6% of bran
 
 Open, with the figures of that run:
 
-* Top setup at SS, -88.4 ps over 189 endpoints: lane xbo_data into the crossbar, and st_ready into
-  the read pointers of the southern slices.
+* Top setup at SS, -88.4 ps over 189 endpoints, worst on the lanes' xbo_data into the crossbar. At
+  global route the worst were st_ready into the read pointers of the southern slices (-50.5 ps).
 * Top hold on scan_in[16], -74.3 ps at SS: the scan inputs' hold was hidden from repair by a false
   path until after global route, and the ECO stage that would repair it stopped with DRT-1231
   (a pin without access point) on the routed database. `make` therefore runs the final stage on the
