@@ -31,8 +31,14 @@ had not touched). The final stage therefore read the routed database (TOP_ECO=0,
 
     flow's extraction, func   SS setup -88.4 ps (TNS -6,360)   SS hold -76.4 ps   FF hold -52.4 ps
 
-`signoff run signoff/barrow_vpu.toml -D top_dir=build/barrow_vpu_v4 --record` is the run that the
-README and signoff/pending quote. What failed:
+`signoff run signoff/barrow_vpu.toml -D top_dir=build/barrow_vpu_v4 --record` (started at cc9a787) is
+the run that the README and signoff/pending quote: SIGNOFF FAIL, 25 checks passed, slack, clocks,
+electrical and levels failed, and its figures went into runs/signoff.csv. Among the figures: power
+52.95 mW on the workload (the lanes 49.72 mW of it), IR drop 0.31%, clock latency 561 ps at SS,
+port skew 42.9 ps, DRC 0 in the KLayout deck (3,228 s), 41,989 placed cells at the top. levels
+failed because the run took the lane's earlier PASS, older than this session's testbench; the lane's
+rerun (SIGNOFF PASS vpu_lane) ended during the run, and `--only levels` afterwards passed. What
+failed:
 
 .. list-table::
    :header-rows: 1

@@ -36,7 +36,7 @@ Figures come from the runs named in the last column; `runs/README.md` lists ever
 | Throughput, store in every op | 1 op per cycle | 1.000 | signoff bench, +test=store_rate |
 | Lane size | about 28,000 cells | 28,782 synthesized, 28,009 placed (no taps) | lane-synth, lane-place, 0d4b62c |
 | Top size | about 18,000 cells | 31,064 synthesized (circular store queue, three-flop reset synchronizers) | top-synth, 12198b1 and ec1caf7 |
-| Cells placed, both levels | about 242,000 | 263,288 without taps (8 x 28,009 + 39,216) | lane-place, top-place |
+| Cells placed, both levels | about 242,000 | 227,710 logic cells (sign-off's count, taps and fill aside) | signoff barrow_vpu, run 4 |
 | Lane utilization | 54% | 54.3% placed, 56.3% routed (hold buffers) | lane-place 0d4b62c, signoff full run 2 |
 | Lane setup at SS, placed | within 51 ps of 1,017.25 ps | WNS +5.4 ps (ideal clock, 5% OCV, 30 ps uncertainty) | lane-place, 0d4b62c |
 | Lane setup at SS, routed | 0 ps | +18.6 ps (extracted, propagated clock) | signoff vpu_lane, full run 2, e28fe99; the same in the PASS run at 487af3c |
@@ -48,8 +48,11 @@ Figures come from the runs named in the last column; `runs/README.md` lists ever
 | Outline | 1.8:1, long west edge | 259.650 x 467.370 um, 1.8000 | top-floorplan, check_floorplan_top PASS |
 | Channels between lanes | 12 um at most | 11.88 um, cell-free | top-floorplan |
 | SLVT | 25% of cells at most | 0% at both levels (no SLVT library is loaded) | lane-synth, top-synth |
-| Static IR drop | 2.5% per rail (lane 1.0, top 1.5) | lane 0.25%, top open | signoff vpu_lane, full run 2 |
+| Static IR drop | 2.5% per rail (lane 1.0, top 1.5) | lane 0.25%, top 0.31% | signoff vpu_lane, full run 2; signoff barrow_vpu, run 4 |
 | Lane power, workload | estimate | 6.22 mW, SRAMs 3.28 mW of it (abstract-model estimate) | signoff vpu_lane, full run 2 |
+| Unit power, workload | estimate | 52.95 mW, of which the eight lanes 49.72 mW (their own runs' figures, abstract SRAM models) | signoff barrow_vpu, run 4 |
+| Top clock | balanced, port registers within 5% of the period of the mean | latency 561 ps at SS (400 TT, 308 FF), port skew 42.9 ps, clock-pin slew 116 ps at TT (limit 60) | signoff barrow_vpu, run 4 |
+| Top DRC, LVS, routing | clean | KLayout deck 0 violations, LVS and routing pass | signoff barrow_vpu, run 4 |
 | Load latency | 4 cycles at most | 3 cycles in every lane, lane 7 included (RTL) | make latency-sim, 5887f4b |
 | Permute latency | 7 cycles at most | 7 cycles in every lane (RTL) | make latency-sim, 5887f4b |
 
@@ -68,8 +71,12 @@ failing test.
 
 Run on the routed top (build/barrow_vpu_v4, see runs/top_signoff.rst), all from this session:
 
-* `signoff run signoff/barrow_vpu.toml` in full, both modes, power and IR on the workload. What it
-  failed is listed in `signoff/pending`, one row an item, with its figure.
+* `signoff run signoff/barrow_vpu.toml -D top_dir=build/barrow_vpu_v4 --record` in full, both
+  modes, power and IR on the workload: SIGNOFF FAIL, 25 checks passed (DRC, LVS, routing, equiv,
+  rtl, gatesim, crossings, power, IR and the rest), failed slack, clocks, electrical and levels. Each
+  failed item is listed in `signoff/pending` with its figure, so the next run should print OPEN. The
+  levels item failed only because the lane's rerun ended while the run was going; `--only levels`
+  then passed.
 * Flat timing across both levels with extracted parasitics, SS and FF, func and shift
   (`make flat-timing`): it fails, worst setup -258.9 ps and worst hold -74.3 ps at SS (build/flat).
 * The scan shift simulation through all 21 chains of the final netlists, with a capture across the

@@ -28,3 +28,5 @@ beside this file.
 | top-cts 4 | 796ea3a | barrow_vpu | clock tree | -63.7 | -1,215 | +10.8 (SS), +3.6 (FF) | | | | top_clock_tree_2.rst |
 | top-grt 4 | 796ea3a | barrow_vpu | global route | -50.5 | -1,707 | +10.7 (SS), +2.2 (FF) | 0 | | | top_clock_tree_2.rst |
 | top-route 4, final (TOP_ECO=0) | 796ea3a, SDC of ad503e6, final of cc9a787 | barrow_vpu | GDS (flow's extraction) | -88.4 | -6,360 | -76.4 (SS), -52.4 (FF) | 0 | 0 (router) | | top_signoff.rst |
+| top sign-off 4 (--record) | started at cc9a787 | barrow_vpu | GDS, full sign-off (FAIL: slack, clocks, electrical, levels) | -88.4 | -6,046 | -74.3 (SS), -50.3 (FF) | 0 | 0 | 6,333 | top_signoff.rst |
+| lane sign-off 5 | cc9a787, lane GDS of 487af3c | vpu_lane | full sign-off, PASS | +18.6 | 0 | +6.0 (FF) | 0 | 0 | 3,981 | lane_signoff.rst |
