@@ -83,7 +83,10 @@ Run on the routed top (build/barrow_vpu_v4, see runs/top_signoff.rst), all from 
   mode change: SCAN PASS, 30,260 scan flops, the top's vclk chains 1,447 to 1,448 long and the hclk
   chain 133.
 * The floorplan checks of both levels on the final layouts (outline, channels, utilization, pins,
-  routing layers, SLVT share).
+  routing layers, SLVT share): both pass, SLVT 0% at both levels.
+* The hand-off views of both levels from this run (`make handoff HANDOFF_STAGES=
+  TOP_DIR=build/barrow_vpu_v4`): GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner
+  (sign-off's) and the SDC of both modes.
 * CI (`.ci/run`, with an empty HOME, from a fresh clone of ad503e6): passed in 42 minutes on a loaded
   machine. CI now runs coverage at both levels.
 
@@ -106,8 +109,6 @@ Open, with the figures of that run:
   lane abstract gives a fixed insertion delay whatever the slew at its clock pin.
 * Top clock-pin slew at TT, 116.2 ps against 60 ps on 4,072 of 5,936 pins: the upsized clock gates
   drive up to 40 registers each with no buffer below them.
-* The hand-off views: `make handoff` built every view of both levels from the previous routed top in
-  a trial, but not yet from this run's top.
 * Lane utilization 56.3% routed against the plan's 54%.
 * Three top-level and two lane-level mutants survive; each changes no output that the specification
   defines, by the arguments in doc/verification.rst, which no formal tool has checked.
