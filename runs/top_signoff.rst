@@ -71,7 +71,7 @@ failed:
 Flat timing
 -----------
 
-`make flat-timing FLAT_LANE_OUT=build/signoff/vpu_lane.final` read both final netlists, sign-off's
+`make flat-timing FLAT_LANE_OUT=build/signoff/vpu_lane.final` (excerpt in flat_timing_excerpt.txt) read both final netlists, sign-off's
 SPEF of the top and each lane's SPEF at its instance, at SS and FF in func and shift (build/flat).
 Every loaded net was annotated (8,947 drivers without loads were not: 8 x 1,111 dangling lane outputs,
 the 33 unread inputs and one dangling buffer)::
