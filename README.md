@@ -109,6 +109,11 @@ Open, with the figures of that run:
   lane abstract gives a fixed insertion delay whatever the slew at its clock pin.
 * Top clock-pin slew at TT, 116.2 ps against 60 ps on 4,072 of 5,936 pins: the upsized clock gates
   drive up to 40 registers each with no buffer below them.
+* The lane's abstract is optimistic on slow input slews: on the previous top, a control input at
+  1.87 ns of slew read +88.8 ps through the abstract and -93.9 ps in flat timing. Flat timing is the
+  reference for paths between the levels.
+* The hand-off SDC files source sign-off's port-budget helper (/opt/signoff/sdc.tcl), so they cannot
+  be read on a machine without the sign-off tool.
 * Lane utilization 56.3% routed against the plan's 54%.
 * Three top-level and two lane-level mutants survive; each changes no output that the specification
   defines, by the arguments in doc/verification.rst, which no formal tool has checked.
