@@ -65,3 +65,9 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_fft_cycles"
 max = 3300
+
+# Outline fixed at RTL freeze: 259.650 x 467.370 um, height to width 1.8000
+[[goal]]
+figure = "die_area_um2"
+min = 121352
+max = 121353
