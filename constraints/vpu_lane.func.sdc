@@ -20,23 +20,27 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 # Scan is off in functional mode, so scan_en holds the clock gates' test pins and the scan muxes at 0.
 set_case_analysis 0 [get_ports scan_en]
 
-# Port loads and drivers
-set_load 5 [all_outputs]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# Port loads and transitions, the worst of the eight placements in the top
+# The top drives vclk from a buffer beside the pin and repairs every other net at a lane pin to these
+# limits, which the abstract carries as max_transition and max_capacitance.
+set_input_transition 30 [get_ports vclk]
+set_input_transition 100 [all_inputs -no_clocks]
+set_load 20 [all_outputs]
 
 # Port budgets against the mean clock arrival at the registers
+# Inputs change no earlier than 20 ps after that edge, the clock-to-Q of the top's fastest flop at FF.
 source /opt/signoff/sdc.tcl
 set vclk_edge [at_mean_arrival vclk]
 
 # Op broadcast and reset from the spine
 set control_inputs [get_ports {rst_n ctl_*}]
 set_input_delay {*}$vclk_edge -max 600 $control_inputs
-set_input_delay {*}$vclk_edge -min 0 $control_inputs
+set_input_delay {*}$vclk_edge -min 20 $control_inputs
 
 # Twiddle bank access
 set twiddle_inputs [get_ports {tw_wr_en tw_rd_en tw_bank tw_row[*] tw_wdata[*]}]
 set_input_delay {*}$vclk_edge -max 600 $twiddle_inputs
-set_input_delay {*}$vclk_edge -min 0 $twiddle_inputs
+set_input_delay {*}$vclk_edge -min 20 $twiddle_inputs
 set_output_delay {*}$vclk_edge -max 600 [get_ports {tw_rdata[*]}]
 set_output_delay {*}$vclk_edge -min 0 [get_ports {tw_rdata[*]}]
 
@@ -44,16 +48,16 @@ set_output_delay {*}$vclk_edge -min 0 [get_ports {tw_rdata[*]}]
 set_output_delay {*}$vclk_edge -max 700 [get_ports {xbo_data[*]}]
 set_output_delay {*}$vclk_edge -min 0 [get_ports {xbo_data[*]}]
 set_input_delay {*}$vclk_edge -max 300 [get_ports {xbi_data[*]}]
-set_input_delay {*}$vclk_edge -min 0 [get_ports {xbi_data[*]}]
+set_input_delay {*}$vclk_edge -min 20 [get_ports {xbi_data[*]}]
 
 # Load and store
 set_input_delay {*}$vclk_edge -max 400 [get_ports {ld_data[*]}]
-set_input_delay {*}$vclk_edge -min 0 [get_ports {ld_data[*]}]
+set_input_delay {*}$vclk_edge -min 20 [get_ports {ld_data[*]}]
 set_output_delay {*}$vclk_edge -max 400 [get_ports {st_data[*]}]
 set_output_delay {*}$vclk_edge -min 0 [get_ports {st_data[*]}]
 
 # Scan chain ends, which carry no functional data but stay timed
 set_input_delay {*}$vclk_edge -max 600 [get_ports {scan_in[*]}]
-set_input_delay {*}$vclk_edge -min 0 [get_ports {scan_in[*]}]
+set_input_delay {*}$vclk_edge -min 20 [get_ports {scan_in[*]}]
 set_output_delay {*}$vclk_edge -max 600 [get_ports {scan_out[*]}]
 set_output_delay {*}$vclk_edge -min 0 [get_ports {scan_out[*]}]

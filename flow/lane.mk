@@ -219,7 +219,7 @@ lane-abstract: $(LANE_ABSTRACT_STAGE)
 	$(LANE_STAGE) --name abstract_$(call lane_corner,$(corner)) \
 	  --output $(LANE_ABSTRACT_DIR)/$(LANE)_$(call lane_corner,$(corner)).lib \
 	  --log $(LANE_DIR)/logs/4_abstract_$(call lane_corner,$(corner)).log \
-	  --inputs flow/lane/abstract.tcl $(LANE_COMMON) $(LANE_ABSTRACT_INPUT) $(LANE_SDC_FUNC) \
+	  --inputs flow/lane/abstract.tcl flow/lane/liberty_arcs.py $(LANE_COMMON) $(LANE_ABSTRACT_INPUT) $(LANE_SDC_FUNC) \
 	  $(call asap7_libs,$(corner),$(LANE_VTS)) $(SRAM_LIB) $(ASAP7)/setRC.tcl $(LANE_RCX_RULES) \
 	  $(LANE_BASE_SETTINGS) --set INPUT=$(LANE_ABSTRACT_INPUT) --set VIEW=liberty --set CORNER=$(corner) \
 	  --set RCX_RULES=$(LANE_RCX_RULES) \
