@@ -1,10 +1,14 @@
 # Floorplan targets of the placed barrow_vpu: outline, lanes, channels, pins and routing layers
 import argparse
+import os
 import re
 import sys
 
 import odb
 from openroad import Design, Tech
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "handoff"))
+import pin_order  # noqa: E402
 
 parser = argparse.ArgumentParser(description="check the placed top against its floorplan targets")
 parser.add_argument("odb")
@@ -14,6 +18,7 @@ parser.add_argument("--channel-max", type=float, default=12.0, help="um")
 parser.add_argument("--signal-layers", required=True, help="the flow's setting, e.g. M2-M7")
 parser.add_argument("--clock-layers", required=True)
 parser.add_argument("--top-layer", default="M7")
+parser.add_argument("--pin-order", default="doc/pin_order.rst", help="the committed pin order section")
 args = parser.parse_args()
 
 tech = Tech()
@@ -145,6 +150,11 @@ stray = [b.getName() for b in block.getBTerms() if b.getSigType() not in ("POWER
 if stray:
     fail(f"ports without a planned edge: {stray[:5]}")
 print(f"pins: {len(west_y)} west, {len(north_x.get('AHB-Lite', []))} AHB-Lite and {len(north_x.get('scan', []))} scan north")
+
+# The written pin order: the section in doc/ must be what this layout gives, to the last digit
+for problem in pin_order.compare(pin_order.section(block), args.pin_order):
+    fail(f"pin order: {problem}")
+print(f"pin order: layout compared with {args.pin_order}")
 
 # Routing layers: the flow's settings and what the database holds
 db_tech = design.getTech().getDB().getTech()

@@ -1,11 +1,11 @@
-# Hand-off views of both levels in build/handoff/<level>/, included by the root Makefile after the flow's makefiles
+# Hand-off views of both levels in build/handoff/ with their manifest, included by the root Makefile after the flow's makefiles
 
 HANDOFF_DIR ?= build/handoff
 HANDOFF_CORNERS ?= SS TT FF
 HANDOFF_MODES ?= func shift
 
 # The flow stages that write the views. HANDOFF_STAGES= collects what is already built.
-HANDOFF_STAGES ?= lane-gds lane-abstract top-gds
+HANDOFF_STAGES ?= lane-gds lane-abstract top-gds top-abstract
 
 # Each level's final database, layout and abstract
 HANDOFF_LANE_DB ?= $(LANE_DIR)/6_final.odb
@@ -33,17 +33,35 @@ HANDOFF_LANE_SPEF ?= $(HANDOFF_DIR)/extracted/$(LANE).spef
 HANDOFF_TOP_NETLIST ?= $(HANDOFF_DIR)/extracted/$(TOP_NAME).v
 HANDOFF_TOP_SPEF ?= $(HANDOFF_DIR)/extracted/$(TOP_NAME).spef
 
-.PHONY: handoff handoff-top-abstract handoff-collect
+# Flat timing reports and the lane port budgets, from make flat-timing
+HANDOFF_FLAT_DIR ?= $(FLAT_DIR)
+HANDOFF_FLAT_REPORTS = summary setup hold setup_endpoints hold_endpoints into_lanes_setup into_lanes_hold \
+  out_of_lanes_setup out_of_lanes_hold clock_latency annotation
+handoff_flat_pattern_setup = slack \(
+handoff_flat_pattern_hold = slack \(
+handoff_flat_pattern_setup_endpoints = \((MET|VIOLATED)\)
+handoff_flat_pattern_hold_endpoints = \((MET|VIOLATED)\)
+handoff_flat_pattern_annotation = unannotated drivers
+
+# Stage records, as the manifest names the run of each file: the flow folder and the stage
+HANDOFF_LANE_STAGE_final = stage:$(LANE_DIR):final
+HANDOFF_TOP_STAGE_final = stage:$(TOP_DIR):top_final
+HANDOFF_LANE_STAGE_gds = stage:$(LANE_DIR):gds
+HANDOFF_TOP_STAGE_gds = stage:$(TOP_DIR):top_gds
+HANDOFF_LANE_STAGE_abstract = stage:$(LANE_DIR):abstract_
+HANDOFF_TOP_STAGE_abstract = stage:$(TOP_DIR):top_abstract_
+
+.PHONY: handoff top-abstract handoff-collect pin-order
 
 # The views are collected by a second make, which sees the files that the stages wrote.
-handoff: handoff-top-abstract
+handoff: $(HANDOFF_STAGES)
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-collect
 
 # Top abstract: the LEF, then one session for each corner's Liberty, as for the lane. Each session
 # loads its own corner alone, and the model is written from the SDC without its driving cells.
 handoff_top_libs = $(call asap7_libs,$(1),$(TOP_VTS)) $(TOP_LANE_ABSTRACT)/$(LANE)_$(call lane_corner,$(1)).lib
 
-handoff-top-abstract: $(HANDOFF_STAGES)
+top-abstract: top-final
 	$(TOP_STAGE) --name top_abstract_lef --output $(HANDOFF_TOP_ABSTRACT)/$(TOP_NAME).lef \
 	  --log $(TOP_DIR)/logs/7_abstract_lef.log \
 	  --inputs flow/lane/abstract.tcl $(TOP_COMMON) $(HANDOFF_TOP_DB) \
@@ -63,6 +81,11 @@ handoff-top-abstract: $(HANDOFF_STAGES)
 	  --set OUTPUT=$(HANDOFF_TOP_ABSTRACT)/$(TOP_NAME)_$(call lane_corner,$(corner)).lib \
 	  -- $(TOP_OPENROAD) flow/lane/abstract.tcl &&) true
 
+# The written pin order, from the final top layout into doc/
+PIN_ORDER_DB ?= $(TOP_DIR)/6_final.odb
+pin-order:
+	openroad -python -exit flow/handoff/pin_order.py $(PIN_ORDER_DB) --write doc/pin_order.rst
+
 # Netlist and SPEF of a level written from its database: the level's name and database. A failed run
 # leaves no netlist behind, so that it is rerun.
 HANDOFF_RCX_RULES = $(ASAP7)/rcx_patterns.rules
@@ -80,9 +103,12 @@ endef
 $(eval $(call handoff_extracted,$(LANE),$(HANDOFF_LANE_DB)))
 $(eval $(call handoff_extracted,$(TOP_NAME),$(HANDOFF_TOP_DB)))
 
+# Manifest rows, each after @@: file, what it is, level, corner, mode, source and run
+handoff_manifest =
+
 # One hand-off file: the file, its source, a pattern that it must hold, and for sign-off's views the
-# database that they must be newer than. An older one belongs to an earlier layout than the views
-# that the flow writes from that database.
+# database that they must be newer than (an older one belongs to an earlier layout than the views
+# that the flow writes from that database); then what it is, level, corner, mode and run.
 define handoff_file
 $(1): $(strip $(2) $(4))
 	mkdir -p $$(@D)
@@ -90,29 +116,85 @@ $(1): $(strip $(2) $(4))
 	cp $$< $$@
 	grep -q -E '$(3)' $$@ || { echo "handoff: $$@ holds no '$(3)'"; exit 1; }
 handoff_files += $(1)
-handoff_sources += $(1)=$(strip $(2))
+handoff_manifest += @@$(1)|$(5)|$(6)|$(7)|$(8)|$(strip $(2))|$(9)
 endef
 
+# Sign-off's views name sign-off's run and the database stage that it read.
 handoff_signoff_db = $(if $(filter $(HANDOFF_$(1)_SIGNOFF)/%,$(2)),$(HANDOFF_$(1)_DB))
+handoff_view_run = $(if $(filter $(HANDOFF_$(1)_SIGNOFF)/%,$(2)),signoff:$(HANDOFF_$(1)_SIGNOFF):,)$(HANDOFF_$(1)_STAGE_final)
 
 # Every view of one level: its name and the prefix of its settings
 define handoff_level
-$(call handoff_file,$(HANDOFF_DIR)/$(1)/$(1).gds,$(HANDOFF_$(2)_GDS),$(1))
-$(call handoff_file,$(HANDOFF_DIR)/$(1)/$(1).lef,$(HANDOFF_$(2)_ABSTRACT)/$(1).lef,^MACRO $(1)$$$$)
-$(call handoff_file,$(HANDOFF_DIR)/$(1)/$(1).v,$(HANDOFF_$(2)_NETLIST),^module $(1) ,$(call handoff_signoff_db,$(2),$(HANDOFF_$(2)_NETLIST)))
+$(call handoff_file,$(HANDOFF_DIR)/$(1)/$(1).gds,$(HANDOFF_$(2)_GDS),$(1),,layout (GDS),$(1),,,$(HANDOFF_$(2)_STAGE_gds))
+$(call handoff_file,$(HANDOFF_DIR)/$(1)/$(1).lef,$(HANDOFF_$(2)_ABSTRACT)/$(1).lef,^MACRO $(1)$$$$,,abstract (LEF),$(1),,,$(HANDOFF_$(2)_STAGE_abstract)lef)
+$(call handoff_file,$(HANDOFF_DIR)/$(1)/$(1).v,$(HANDOFF_$(2)_NETLIST),^module $(1) ,$(call handoff_signoff_db,$(2),$(HANDOFF_$(2)_NETLIST)),netlist (Verilog),$(1),,,$(call handoff_view_run,$(2),$(HANDOFF_$(2)_NETLIST)))
 $(foreach corner,$(HANDOFF_CORNERS),
-$(call handoff_file,$(HANDOFF_DIR)/$(1)/$(1)_$(call lane_corner,$(corner)).lib,$(HANDOFF_$(2)_ABSTRACT)/$(1)_$(call lane_corner,$(corner)).lib,cell \(.?$(1).?\))
-$(call handoff_file,$(HANDOFF_DIR)/$(1)/$(1)_$(call lane_corner,$(corner)).spef,$(subst %,$(corner),$(HANDOFF_$(2)_SPEF)),^\*DESIGN .$(1).,$(call handoff_signoff_db,$(2),$(HANDOFF_$(2)_SPEF))))
-$(foreach mode,$(HANDOFF_MODES),
-$(call handoff_file,$(HANDOFF_DIR)/$(1)/$(1).$(mode).sdc,constraints/$(1).$(mode).sdc,create_clock))
+$(call handoff_file,$(HANDOFF_DIR)/$(1)/$(1)_$(call lane_corner,$(corner)).lib,$(HANDOFF_$(2)_ABSTRACT)/$(1)_$(call lane_corner,$(corner)).lib,cell \(.?$(1).?\),,abstract (Liberty),$(1),$(corner),func,$(HANDOFF_$(2)_STAGE_abstract)$(call lane_corner,$(corner)))
+$(call handoff_file,$(HANDOFF_DIR)/$(1)/$(1)_$(call lane_corner,$(corner)).spef,$(subst %,$(corner),$(HANDOFF_$(2)_SPEF)),^\*DESIGN .$(1).,$(call handoff_signoff_db,$(2),$(HANDOFF_$(2)_SPEF)),parasitics (SPEF),$(1),$(corner),,$(call handoff_view_run,$(2),$(HANDOFF_$(2)_SPEF))))
 endef
 
 $(eval $(call handoff_level,$(LANE),LANE))
 $(eval $(call handoff_level,$(TOP_NAME),TOP))
 
-# The source of every view, beside them
-$(HANDOFF_DIR)/sources.txt: $(handoff_files)
-	printf '%s\n' $(handoff_sources) | sed 's/=/ from /' > $@
+# Plain SDC of one level and mode: the level, the prefix of its settings and the mode. The committed
+# SDC is applied to the hand-off netlist at every corner at once and written with each helper call
+# resolved, then read back by a fresh session with the netlist and Liberty alone, which must read it
+# without a message and hold the same constraints. Only a file that passes is handed off.
+handoff_sdc_libs_TOP = $(call asap7_libs,$(1),$(TOP_VTS)) $(HANDOFF_LANE_ABSTRACT)/$(LANE)_$(call lane_corner,$(1)).lib
+handoff_sdc_libs_LANE = $(call asap7_libs,$(1),$(LANE_VTS)) $(SRAM_LIB)
+handoff_sdc_setup = TOP=$(1) NETLIST=$(HANDOFF_$(2)_NETLIST) CORNERS='$(HANDOFF_CORNERS)' \
+  $(foreach corner,$(HANDOFF_CORNERS),LIB_FILES_$(corner)='$(call handoff_sdc_libs_$(2),$(corner))')
 
-handoff-collect: $(HANDOFF_DIR)/sources.txt
-	@cat $<
+define handoff_sdc
+$(HANDOFF_DIR)/work/$(1).$(3).sdc: constraints/$(1).$(3).sdc $(HANDOFF_$(2)_NETLIST) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(subst %,$(corner),$(HANDOFF_$(2)_SPEF))) \
+  flow/handoff/plain_sdc.tcl flow/flat/sdc_record.tcl
+	mkdir -p $$(@D)
+	$(call handoff_sdc_setup,$(1),$(2)) MODE=$(3) SDC=$$< OUTPUT=$$@ CANONICAL=$$(@:.sdc=.timer.sdc) \
+	  $(foreach corner,$(HANDOFF_CORNERS),SPEF_$(corner)=$(subst %,$(corner),$(HANDOFF_$(2)_SPEF))) \
+	  sta -no_init -no_splash -threads 1 -exit flow/handoff/plain_sdc.tcl > $$(@:.sdc=.log) 2>&1 \
+	  || { tail -3 $$(@:.sdc=.log); rm -f $$@; exit 1; }
+
+$(HANDOFF_DIR)/$(1)/$(1).$(3).sdc: $(HANDOFF_DIR)/work/$(1).$(3).sdc flow/handoff/read_sdc.tcl
+	$(call handoff_sdc_setup,$(1),$(2)) SDC=$$< CANONICAL=$$(<:.sdc=.timer.sdc) \
+	  sta -no_init -no_splash -threads 1 -exit flow/handoff/read_sdc.tcl > $$(<:.sdc=.read.log) 2>&1 \
+	  || { grep -E '^(Error|FAIL)' $$(<:.sdc=.read.log) || tail -3 $$(<:.sdc=.read.log); rm -f $$@; exit 1; }
+	grep '^PASS' $$(<:.sdc=.read.log)
+	mkdir -p $$(@D)
+	cp $$< $$@
+handoff_files += $(HANDOFF_DIR)/$(1)/$(1).$(3).sdc
+handoff_manifest += @@$(HANDOFF_DIR)/$(1)/$(1).$(3).sdc|constraints (plain SDC)|$(1)||$(3)|constraints/$(1).$(3).sdc|checkout
+endef
+
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,$(LANE),LANE,$(mode))))
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,$(TOP_NAME),TOP,$(mode))))
+
+# Flat timing of both levels and the lane port budgets, for each mode and corner that it ran
+$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(foreach report,$(HANDOFF_FLAT_REPORTS),\
+  $(eval $(call handoff_file,$(HANDOFF_DIR)/flat/$(mode)_$(corner)/$(report).txt,$(HANDOFF_FLAT_DIR)/$(mode)/$(corner)/$(report).txt,$(or $(handoff_flat_pattern_$(report)),^flat timing of $(TOP_NAME)),,flat timing report ($(report)),both,$(corner),$(mode),flat:$(HANDOFF_FLAT_DIR))))))
+$(eval $(call handoff_file,$(HANDOFF_DIR)/flat/summary.txt,$(HANDOFF_FLAT_DIR)/summary.txt,^(PASS|FAIL|COMPLETE) ,,flat timing summary,both,,,flat:$(HANDOFF_FLAT_DIR)))
+$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
+  $(eval $(call handoff_file,$(HANDOFF_DIR)/$(LANE)/budgets/lane_budgets_$(mode)_$(corner).txt,$(HANDOFF_FLAT_DIR)/$(mode)/$(corner)/lane_budgets.txt,rows over budget: ,,lane port budgets against the eight placements,$(LANE),$(corner),$(mode),flat:$(HANDOFF_FLAT_DIR)))\
+  $(eval $(call handoff_file,$(HANDOFF_DIR)/$(LANE)/budgets/lane_ports_$(mode)_$(corner).txt,$(HANDOFF_FLAT_DIR)/lane_ports_$(mode)_$(corner).txt,^port ,,lane port budgets as the lane SDC sets them,$(LANE),$(corner),$(mode),flat:$(HANDOFF_FLAT_DIR)))))
+
+# Integration notes and the pin order, once the pin order is seen to match the layout handed off
+$(HANDOFF_DIR)/work/pin_order.log: $(HANDOFF_TOP_DB) doc/pin_order.rst flow/handoff/pin_order.py
+	mkdir -p $(@D)
+	openroad -python -exit flow/handoff/pin_order.py $(HANDOFF_TOP_DB) --check doc/pin_order.rst > $@.tmp 2>&1 \
+	  || { grep FAIL $@.tmp || tail -3 $@.tmp; exit 1; }
+	mv $@.tmp $@
+
+$(eval $(call handoff_file,$(HANDOFF_DIR)/doc/pin_order.rst,doc/pin_order.rst,^Pin order,,pin order of the layout,$(TOP_NAME),,,checkout))
+$(HANDOFF_DIR)/doc/pin_order.rst: $(HANDOFF_DIR)/work/pin_order.log
+$(eval $(call handoff_file,$(HANDOFF_DIR)/doc/integration.rst,doc/integration.rst,^Barrow-VPU integration,,integration notes,$(TOP_NAME),,,checkout))
+
+# Manifest: every file with what it is, its corner and mode, its source, the run that wrote the source
+# (the stage record in the flow folder, sign-off's report, or flat timing's summary) and the commit of
+# the checkout, with a checksum
+$(HANDOFF_DIR)/MANIFEST.csv: $(handoff_files) flow/handoff/manifest.py
+	mkdir -p $(HANDOFF_DIR)/work
+	printf '%s' '$(handoff_manifest)' > $(HANDOFF_DIR)/work/manifest.txt
+	python3 flow/handoff/manifest.py $(HANDOFF_DIR)/work/manifest.txt $@
+
+handoff-collect: $(HANDOFF_DIR)/MANIFEST.csv
+	@echo "handoff: $(words $(handoff_files)) files in $(HANDOFF_DIR), listed in $<"

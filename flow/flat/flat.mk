@@ -5,6 +5,8 @@ FLAT_MODES ?= func shift
 FLAT_CORNERS ?= SS FF
 FLAT_SDC_func = constraints/barrow_vpu.func.sdc
 FLAT_SDC_shift = constraints/barrow_vpu.shift.sdc
+FLAT_LANE_SDC_func ?= constraints/vpu_lane.func.sdc
+FLAT_LANE_SDC_shift ?= constraints/vpu_lane.shift.sdc
 FLAT_VTS ?= RVT LVT
 FLAT_RCX_RULES = $(ASAP7)/rcx_patterns.rules
 FLAT_LANE_COUNT ?= 8
@@ -12,6 +14,9 @@ FLAT_LANE_COUNT ?= 8
 # Negative slack fails the target. FLAT_SLACK_FAILS=0 keeps only the checks of inputs and reports,
 # for trying the scripts on a database known to miss timing.
 FLAT_SLACK_FAILS ?= 1
+
+# A lane port over its budget fails the target as well. FLAT_BUDGET_FAILS=0 only reports it.
+FLAT_BUDGET_FAILS ?= 1
 
 # Sign-off's views of each level, once its full run exists
 FLAT_TOP_OUT ?= build/signoff/barrow_vpu
@@ -42,7 +47,7 @@ LANE_SPEF_FF ?= $(FLAT_DIR)/$(LANE).spef
 
 flat_libs = $(call asap7_libs,$(1),$(FLAT_VTS)) $(SRAM_LIB)
 flat_inputs = $(TOP_NETLIST) $(LANE_NETLIST) $(foreach corner,$(FLAT_CORNERS),$(TOP_SPEF_$(corner)) $(LANE_SPEF_$(corner))) \
-  $(foreach mode,$(FLAT_MODES),$(FLAT_SDC_$(mode)))
+  $(foreach mode,$(FLAT_MODES),$(FLAT_SDC_$(mode)) $(FLAT_LANE_SDC_$(mode)))
 flat_states = $(filter $(FLAT_DIR)/%,$(TOP_NETLIST:.v=.state.txt) $(LANE_NETLIST:.v=.state.txt))
 
 .PHONY: flat-netlists flat-timing
@@ -73,14 +78,20 @@ $(FLAT_DIR)/$(LANE).spef: $(FLAT_DIR)/$(LANE).v
 
 flat-netlists: $(TOP_NETLIST) $(LANE_NETLIST)
 
-# One sta session for each mode and corner, a thread each, run side by side. A session that stops
-# early leaves no result line, and that fails the target as a FAIL line does.
-flat_session = MODE=$(1) CORNER=$(2) SDC=$(FLAT_SDC_$(1)) REPORT_DIR=$(FLAT_DIR) TOP=$(TOP_NAME) LANE_CELL=$(LANE) \
+# One sta session for each mode and corner, a thread each, run side by side. Each first times the lane
+# alone with its own SDC for the budgets of its ports. A session that stops early leaves no result
+# line, and that fails the target as a FAIL line does.
+flat_lane_ports = MODE=$(1) CORNER=$(2) SDC=$(FLAT_LANE_SDC_$(1)) LANE_CELL=$(LANE) LIB_FILES='$(call flat_libs,$(2))' \
+  LANE_NETLIST=$(LANE_NETLIST) LANE_SPEF=$(LANE_SPEF_$(2)) OUTPUT=$(FLAT_DIR)/lane_ports_$(1)_$(2).txt \
+  sta -no_init -no_splash -threads 1 -exit flow/flat/lane_ports.tcl > $(FLAT_DIR)/lane_ports_$(1)_$(2).log 2>&1
+flat_session = { $(call flat_lane_ports,$(1),$(2)); \
+  MODE=$(1) CORNER=$(2) SDC=$(FLAT_SDC_$(1)) REPORT_DIR=$(FLAT_DIR) TOP=$(TOP_NAME) LANE_CELL=$(LANE) \
   LANE_COUNT=$(FLAT_LANE_COUNT) LIB_FILES='$(call flat_libs,$(2))' TOP_NETLIST=$(TOP_NETLIST) LANE_NETLIST=$(LANE_NETLIST) \
   TOP_SPEF=$(TOP_SPEF_$(2)) LANE_SPEF=$(LANE_SPEF_$(2)) STATE_FILES='$(flat_states)' SLACK_FAILS=$(FLAT_SLACK_FAILS) \
-  sta -no_init -no_splash -threads 1 -exit flow/flat/flat_timing.tcl > $(FLAT_DIR)/$(1)_$(2).log 2>&1 &
-flat_result = grep -E '^($(1) $(2) |(PASS|FAIL|COMPLETE) $(1) $(2)|Error)' $(FLAT_DIR)/$(1)_$(2).log; \
-  grep -q -E '^(PASS|FAIL|COMPLETE) $(1) $(2)' $(FLAT_DIR)/$(1)_$(2).log \
+  LANE_SDC=$(FLAT_LANE_SDC_$(1)) LANE_PORTS=$(FLAT_DIR)/lane_ports_$(1)_$(2).txt BUDGET_FAILS=$(FLAT_BUDGET_FAILS) \
+  sta -no_init -no_splash -threads 1 -exit flow/flat/flat_timing.tcl > $(FLAT_DIR)/$(1)_$(2).log 2>&1; } &
+flat_result = grep -E '^($(1) $(2) |(PASS|FAIL|COMPLETE|OVER) $(1) $(2)|Error)' $(FLAT_DIR)/$(1)_$(2).log; \
+  grep -q -E '^((FAIL|COMPLETE) $(1) $(2):|PASS $(1) $(2)$$)' $(FLAT_DIR)/$(1)_$(2).log \
   || echo "FAIL $(1) $(2): no result, the session stopped early (see $(FLAT_DIR)/$(1)_$(2).log)";
 
 flat-timing: $(sort $(flat_inputs))

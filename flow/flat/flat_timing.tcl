@@ -240,29 +240,39 @@ report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} -di
 report_checks -path_delay max -group_path_count 100 -format end -digits 1 > $report_dir/setup_endpoints.txt
 report_checks -path_delay min -group_path_count 100 -format end -digits 1 > $report_dir/hold_endpoints.txt
 
-# Lane ports by group: budget, direction, and whether the budget counts for the lane's inputs or outputs
-set groups {
-    ctl {600 in {rst_n ctl_*}}
-    tw {600 in {tw_wr_en tw_rd_en tw_bank tw_row[*] tw_wdata[*]}}
-    tw_rdata {600 out {tw_rdata[*]}}
-    xbo {700 out {xbo_data[*]}}
-    xbi {300 in {xbi_data[*]}}
-    ld {400 in {ld_data[*]}}
-    st {400 out {st_data[*]}}
+# The lane's own view of its ports (flow/flat/lane_ports.tcl): the budget of each port from the lane's
+# SDC, and the slew at its first cells or its driver and the load that the lane was timed with alone
+set lane_ports {}
+set lane_clock {}
+if {[catch {open [setting LANE_PORTS]} handle]} {
+    problem "no lane port table: $handle"
+} else {
+    foreach line [split [read $handle] \n] {
+        switch -- [lindex $line 0] {
+            clock { set lane_clock [lrange $line 1 end] }
+            port { dict set lane_ports [lindex $line 1] [lrange $line 2 end] }
+        }
+    }
+    close $handle
+    lappend header "lane ports [setting LANE_PORTS]"
+}
+set budgeted [dict filter $lane_ports script {port data} { dict exists $data group }]
+if {![dict size $budgeted]} {
+    problem "no lane port has a budget"
 }
 
 # Paths across the lane boundary
 set inputs {}
 set outputs {}
 foreach lane $lanes {
-    dict for {group spec} $groups {
-        lassign $spec budget direction patterns
-        foreach pattern $patterns {
-            if {$direction eq "in"} {
-                lappend inputs {*}[get_pins $lane/$pattern]
-            } else {
-                lappend outputs {*}[get_pins $lane/$pattern]
-            }
+    dict for {port data} $budgeted {
+        set pin [get_pins -quiet $lane/$port]
+        if {$pin eq ""} {
+            problem "no pin $lane/$port"
+        } elseif {[dict get $data direction] eq "in"} {
+            lappend inputs $pin
+        } else {
+            lappend outputs $pin
         }
     }
 }
@@ -301,6 +311,10 @@ set srams {}
 foreach cell [get_cells -hierarchical -filter "ref_name == fakeram_256x64"] {
     dict set srams [get_full_name $cell] 1
 }
+set gates {}
+foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+    dict set gates [get_full_name $cell] 1
+}
 set sums {}
 foreach pin [all_registers -clock_pins] {
     set name [get_full_name $pin]
@@ -325,16 +339,192 @@ foreach lane $lanes {
     dict set reference $lane [list $pin_late $pin_early $mean [llength $values]]
 }
 
-# Each port group's worst use across all lanes. The outside's use of an input budget is the arrival;
-# of an output budget, what the period less setup uncertainty leaves after the required time.
-set period [get_property [get_clocks vclk] period]
-set uncertainty [setting SETUP_UNCERTAINTY 30]
+# Clock latency of each region: the registers of each lane, the crossbar, the west strip and the
+# north region (the dispatcher, the AHB slave, the crossing and the rest of the top). Clock gates and
+# the SRAMs are no registers here.
+proc region_of {name} {
+    set first [lindex [split $name /] 0]
+    if {$first in $::lanes} {
+        return $first
+    }
+    switch -glob -- $name {
+        u_crossbar.* { return crossbar }
+        u_west_port.* { return west_strip }
+        default { return north }
+    }
+}
+set latencies {}
+foreach clock [all_clocks] {
+    set clock_name [get_name $clock]
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set name [get_full_name $pin]
+        set cell [file dirname $name]
+        if {[dict exists $srams $cell] || [dict exists $gates $cell]} {
+            continue
+        }
+        set late [pin_time $pin arrival_max_rise]
+        set early [pin_time $pin arrival_min_rise]
+        if {$late eq "" || $early eq ""} {
+            continue
+        }
+        dict lappend latencies [list [region_of $name] $clock_name] [list $early $late $name]
+    }
+}
+set region_order [concat $lanes crossbar west_strip north]
+
+# One row of the latency table: earliest, mean of the midpoints, latest
+proc latency_row {label clock_name entries} {
+    set early [tcl::mathfunc::min {*}[lmap entry $entries { lindex $entry 0 }]]
+    set late [tcl::mathfunc::max {*}[lmap entry $entries { lindex $entry 1 }]]
+    set middles [lmap entry $entries { expr {([lindex $entry 0] + [lindex $entry 1]) / 2.0} }]
+    set mean [expr {[tcl::mathop::+ {*}$middles] / [llength $entries]}]
+    set line [format "%-12s %-6s %9d %8.1f %8.1f %8.1f %8.1f" $label $clock_name [llength $entries] \
+        $early $mean $late [expr {$late - $early}]]
+    return [list $line $early $mean $late]
+}
+
 set lines {}
-lappend lines "Times in ps against two references: the clock at the lane's clock pin (pin), and the mean clock"
-lappend lines "arrival at the lane's registers (mean), which the lane's SDC budgets count from. Inputs are read at"
-lappend lines "the first cells inside the lane, outputs at the lane's driving cells. use: the outside's share of the"
-lappend lines "period, to hold against the budget. arrival: the data at the pin. early: the earliest data at the pin,"
-lappend lines "against the lane's -min 0."
+lappend lines "Clock arrival at the register clock pins of each region, ps: early is the earliest arrival of the"
+lappend lines "early (min) clock, late the latest of the late (max) clock, mean the mean of their midpoints. Clock"
+lappend lines "gates and SRAMs are left out."
+lappend lines ""
+lappend lines [format "%-12s %-6s %9s %8s %8s %8s %8s" region clock registers early mean late spread]
+set latency_summary {}
+foreach clock_name [lmap clock [all_clocks] { get_name $clock }] {
+    set all {}
+    set means {}
+    foreach region $region_order {
+        if {[dict exists $latencies [list $region $clock_name]]} {
+            set entries [dict get $latencies [list $region $clock_name]]
+            lappend all {*}$entries
+            lassign [latency_row $region $clock_name $entries] line early mean late
+            lappend lines $line
+            dict set means $region $mean
+        }
+    }
+    if {![llength $all]} {
+        problem "no register clocked by $clock_name"
+        continue
+    }
+    lassign [latency_row all $clock_name $all] line early mean late
+    lappend lines $line ""
+    set sorted [lsort -real -stride 2 -index 1 $means]
+    lappend latency_summary [format \
+        "%s %s clock latency %s: %d registers, early %.1f, mean %.1f, late %.1f ps; region means %.1f (%s) to %.1f (%s)" \
+        $mode $corner $clock_name [llength $all] $early $mean $late [lindex $sorted 1] [lindex $sorted 0] \
+        [lindex $sorted end] [lindex $sorted end-1]]
+}
+lappend lines {*}$latency_summary
+write_report $report_dir/clock_latency.txt [join $lines \n]
+lappend summary {*}$latency_summary
+puts [join $latency_summary \n]
+
+# Each lane's ports against the budgets of the lane's SDC. Times count from the mean clock arrival at
+# the lane's own registers, as the lane's SDC does. An input is read at its first cells inside the lane
+# and an output at its driver, against the same pins of the lane timed alone. The outside's share of an
+# input's period is its arrival, of an output's what the period less setup uncertainty leaves after the
+# required time. The earliest arrival of an input, and the hold requirement of an output turned into
+# an external delay, hold against the -min budgets. An output's load is its net's capacitance less the
+# lane's own part of it.
+set lane_clock_name [lindex $lane_clock 0]
+set lane_clock [lrange $lane_clock 1 end]
+set period 0.0
+if {[get_clocks -quiet $lane_clock_name] eq ""} {
+    problem "the lane's clock '$lane_clock_name' is not a clock of the top"
+} else {
+    set period [get_property [get_clocks $lane_clock_name] period]
+}
+set setup_uncertainty [expr {[dict exists $lane_clock setup_uncertainty] ? [dict get $lane_clock setup_uncertainty] : 0.0}]
+set hold_uncertainty [expr {[dict exists $lane_clock hold_uncertainty] ? [dict get $lane_clock hold_uncertainty] : 0.0}]
+set scene [sta::cmd_scene]
+
+# The worst use of one budget in a row: the smallest margin, with its value, budget and port
+proc keep {row_var metric margin value budget port} {
+    upvar $row_var row
+    if {![dict exists $row $metric] || $margin < [lindex [dict get $row $metric] 0]} {
+        dict set row $metric [list $margin $value $budget $port]
+    }
+}
+
+set rows {}
+set untimed {}
+foreach lane $lanes {
+    lassign [dict get $reference $lane] pin_late pin_early mean count
+    dict for {port data} $budgeted {
+        set group [dict get $data group]
+        set key [list $lane $group]
+        set row [expr {[dict exists $rows $key] ? [dict get $rows $key] : [dict create direction [dict get $data direction]]}]
+        set timed 0
+        if {[dict get $data direction] eq "in"} {
+            foreach {leaf alone} [dict get $data pins] {
+                set pin [get_pins -quiet $lane/$leaf]
+                if {$pin eq ""} {
+                    problem "no pin $lane/$leaf behind $port"
+                    continue
+                }
+                set late [worst [list [pin_time $pin arrival_max_rise] [pin_time $pin arrival_max_fall]] max]
+                set early [worst [list [pin_time $pin arrival_min_rise] [pin_time $pin arrival_min_fall]] min]
+                set slew [get_property $pin slew_max]
+                keep row slew [expr {$alone - $slew}] $slew $alone $port
+                if {$late ne ""} {
+                    set timed 1
+                    keep row late [expr {[dict get $data max] - ($late - $mean)}] [expr {$late - $mean}] [dict get $data max] $port
+                }
+                if {$early ne "" && [dict exists $data min]} {
+                    keep row early [expr {($early - $mean) - [dict get $data min]}] [expr {$early - $mean}] [dict get $data min] $port
+                }
+            }
+        } else {
+            set pin [get_pins -quiet $lane/[dict get $data driver]]
+            if {$pin eq ""} {
+                problem "no driver $lane/[dict get $data driver] of $port"
+                continue
+            }
+            set setup_required {}
+            set hold_required {}
+            foreach edge {rise fall} {
+                set time [pin_time $pin arrival_max_$edge]
+                set slack [pin_time $pin slack_max_$edge]
+                if {$time ne "" && $slack ne ""} {
+                    lappend setup_required [expr {$time + $slack}]
+                }
+                set time [pin_time $pin arrival_min_$edge]
+                set slack [pin_time $pin slack_min_$edge]
+                if {$time ne "" && $slack ne ""} {
+                    lappend hold_required [expr {$time - $slack}]
+                }
+            }
+            set slew [get_property $pin slew_max]
+            keep row slew [expr {[dict get $data slew] - $slew}] $slew [dict get $data slew] $port
+            if {[llength $setup_required]} {
+                set timed 1
+                set use [expr {$mean + $period - $setup_uncertainty - [worst $setup_required min]}]
+                keep row late [expr {[dict get $data max] - $use}] $use [dict get $data max] $port
+            }
+            if {[llength $hold_required] && [dict exists $data min]} {
+                set use [expr {$mean + $hold_uncertainty - [worst $hold_required max]}]
+                keep row early [expr {$use - [dict get $data min]}] $use [dict get $data min] $port
+            }
+            if {[dict exists $data load]} {
+                set total [expr {[[get_nets -of_objects $pin] capacitance $scene max] * 1e15}]
+                set load [expr {$total - [dict get $data internal]}]
+                keep row load [expr {[dict get $data load] - $load}] $load [dict get $data load] $port
+            }
+        }
+        if {!$timed} {
+            dict set untimed $lane/$port 1
+        }
+        dict set rows $key $row
+    }
+}
+
+set lines {}
+lappend lines "Lane ports against the lane's SDC ([setting LANE_SDC]), ps and fF. Times count from the mean clock"
+lappend lines "arrival at each lane's registers. late: the outside's use of the -max budget. early: the earliest"
+lappend lines "input, or the output's hold requirement as an external delay, against the -min budget. slew: at the"
+lappend lines "input's first cells or the output's driver, against the same pin of the lane timed alone with its"
+lappend lines "SDC's transition and load. load: outside the lane, against set_load. Each figure is the row's"
+lappend lines "smallest margin, over names the figures past their budget, and worst is the port of the first."
 lappend lines ""
 dict for {lane times} $reference {
     lassign $times pin_late pin_early mean count
@@ -342,74 +532,44 @@ dict for {lane times} $reference {
         $lane $pin_late $pin_early $mean $count]
 }
 lappend lines ""
-lappend lines [format "%-8s %-3s %6s %-22s %8s %8s %8s %8s %-22s %8s %8s" group dir budget "worst use at" \
-    "use/pin" "use/mean" "arr/pin" "arr/mean" "earliest at" "early/pin" "early/mn"]
-set over_budget {}
-dict for {group spec} $groups {
-    lassign $spec budget direction patterns
-    set late_best {}
-    set early_best {}
-    foreach lane $lanes {
-        lassign [dict get $reference $lane] pin_late pin_early mean count
-        foreach pattern $patterns {
-            foreach port [get_pins -quiet $lane/$pattern] {
-                foreach pin [get_pins -of_objects [get_nets [get_full_name $port]]] {
-                    if {[get_property $pin is_hierarchical] || ![string match $lane/* [get_full_name $pin]]} {
-                        continue
-                    }
-                    set wanted [expr {$direction eq "in" ? "input" : "output"}]
-                    if {[get_property $pin direction] ne $wanted} {
-                        continue
-                    }
-                    set arrival [worst [list [pin_time $pin arrival_max_rise] [pin_time $pin arrival_max_fall]] max]
-                    set early [worst [list [pin_time $pin arrival_min_rise] [pin_time $pin arrival_min_fall]] min]
-                    if {$arrival eq ""} {
-                        continue
-                    }
-                    if {$direction eq "in"} {
-                        set use_pin [expr {$arrival - $pin_late}]
-                    } else {
-                        set required {}
-                        foreach edge {rise fall} {
-                            set slack [pin_time $pin slack_max_$edge]
-                            set time [pin_time $pin arrival_max_$edge]
-                            if {$slack ne "" && $time ne ""} {
-                                lappend required [expr {$time + $slack}]
-                            }
-                        }
-                        if {![llength $required]} {
-                            continue
-                        }
-                        set use_pin [expr {$pin_late + $period - $uncertainty - [worst $required min]}]
-                    }
-                    set shift [expr {$mean - $pin_late}]
-                    set use_mean [expr {$direction eq "in" ? $use_pin - $shift : $use_pin + $shift}]
-                    if {![llength $late_best] || $use_mean > [lindex $late_best 1]} {
-                        set late_best [list $use_pin $use_mean [expr {$arrival - $pin_late}] \
-                            [expr {$arrival - $mean}] [get_full_name $port]]
-                    }
-                    if {$early ne "" && (![llength $early_best] || $early - $mean < [lindex $early_best 1])} {
-                        set early_best [list [expr {$early - $pin_early}] [expr {$early - $mean}] [get_full_name $port]]
-                    }
-                }
-            }
+lappend lines [format "%-8s %-3s %7s %7s %7s %7s %7s %7s %7s %7s  %-16s %-16s %s" lane dir late budget early budget \
+    slew budget load budget over worst ports]
+set over_rows {}
+dict for {key row} $rows {
+    lassign $key lane group
+    set cells {}
+    set over {}
+    set over_metrics {}
+    set worst_port ""
+    foreach metric {late early slew load} {
+        if {![dict exists $row $metric]} {
+            lappend cells - -
+            continue
+        }
+        lassign [dict get $row $metric] margin value budget port
+        lappend cells [format %.1f $value] [format %.1f $budget]
+        if {$worst_port eq "" || ($margin < 0 && ![llength $over])} {
+            set worst_port $port
+        }
+        if {$margin < 0} {
+            lappend over [format "%s %.1f against %.1f at %s" $metric $value $budget $port]
+            lappend over_metrics $metric
         }
     }
-    if {![llength $late_best]} {
-        lappend lines [format "%-8s %-3s %6.0f no timed pins" $group $direction $budget]
-        problem "no timed pins in lane port group $group"
-        continue
-    }
-    lassign $late_best use_pin use_mean arrival_pin arrival_mean late_name
-    lassign $early_best early_pin early_mean early_name
-    lappend lines [format "%-8s %-3s %6.0f %-22s %8.1f %8.1f %8.1f %8.1f %-22s %8.1f %8.1f" $group $direction \
-        $budget $late_name $use_pin $use_mean $arrival_pin $arrival_mean $early_name $early_pin $early_mean]
-    if {$use_mean > $budget} {
-        lappend over_budget $group
+    set result [expr {[llength $over] ? [join $over_metrics ,] : "within"}]
+    lappend lines [format "%-8s %-3s %7s %7s %7s %7s %7s %7s %7s %7s  %-16s %-16s %s" $lane [dict get $row direction] \
+        {*}$cells $result $worst_port $group]
+    if {[llength $over]} {
+        lappend over_rows "$lane $group: [join $over {, }]"
     }
 }
 lappend lines ""
-lappend lines "groups over budget (use/mean): [expr {[llength $over_budget] ? $over_budget : {none}}]"
+if {[dict size $untimed]} {
+    lappend lines "ports with no timed path in this mode ([dict size $untimed]): [join [lrange [dict keys $untimed] 0 7]]"
+}
+set unbudgeted [dict keys [dict filter $lane_ports script {port data} { expr {![dict exists $data group]} }]]
+lappend lines "ports without a budget in the lane's SDC: [expr {[llength $unbudgeted] ? $unbudgeted : {none}}]"
+lappend lines "rows over budget: [llength $over_rows] of [dict size $rows]"
 write_report $report_dir/lane_budgets.txt [join $lines \n]
 puts [join $lines \n]
 
@@ -423,7 +583,8 @@ set sections {
     into_lanes_hold.txt {slack \(}
     out_of_lanes_setup.txt {slack \(}
     out_of_lanes_hold.txt {slack \(}
-    lane_budgets.txt {groups over budget}
+    lane_budgets.txt {rows over budget: \d+ of [1-9]}
+    clock_latency.txt {clock latency vclk}
     annotation.txt {unannotated drivers}
 }
 foreach {file pattern} $sections {
@@ -441,13 +602,28 @@ foreach {file pattern} $sections {
 
 # Result. Negative slack fails the run too unless SLACK_FAILS is 0, which is for trying these
 # scripts on a database known to miss timing.
+# Every lane row over its budget fails the run as well, with a line of its own, unless BUDGET_FAILS is 0.
 set negative [expr {$setup_wns < 0 || $hold_wns < 0}]
+set budget_fails [setting BUDGET_FAILS 1]
+foreach row $over_rows {
+    set line "[expr {$budget_fails ? {FAIL} : {OVER}}] $mode $corner lane budget: $row"
+    lappend summary $line
+    puts $line
+}
+set missed {}
+if {$negative} {
+    lappend missed "negative slack"
+}
+if {[llength $over_rows]} {
+    lappend missed "[llength $over_rows] lane rows over budget"
+}
+set counted [expr {($negative && [setting SLACK_FAILS 1]) || ([llength $over_rows] && $budget_fails)}]
 if {[llength $problems]} {
     set result "FAIL $mode $corner: [llength $problems] problems with inputs or reports"
-} elseif {$negative && [setting SLACK_FAILS 1]} {
-    set result "FAIL $mode $corner: negative slack"
-} elseif {$negative} {
-    set result "COMPLETE $mode $corner: negative slack, not counted"
+} elseif {$counted} {
+    set result "FAIL $mode $corner: [join $missed {, }]"
+} elseif {[llength $missed]} {
+    set result "COMPLETE $mode $corner: [join $missed {, }], not counted"
 } else {
     set result "PASS $mode $corner"
 }
