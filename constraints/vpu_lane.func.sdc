@@ -47,13 +47,13 @@ set_output_delay {*}$vclk_edge -min 0 [get_ports {tw_rdata[*]}]
 # Crossbar
 set_output_delay {*}$vclk_edge -max 700 [get_ports {xbo_data[*]}]
 set_output_delay {*}$vclk_edge -min 0 [get_ports {xbo_data[*]}]
-set_input_delay {*}$vclk_edge -max 300 [get_ports {xbi_data[*]}]
+set_input_delay {*}$vclk_edge -max 600 [get_ports {xbi_data[*]}]
 set_input_delay {*}$vclk_edge -min 20 [get_ports {xbi_data[*]}]
 
 # Load and store
-set_input_delay {*}$vclk_edge -max 400 [get_ports {ld_data[*]}]
+set_input_delay {*}$vclk_edge -max 600 [get_ports {ld_data[*]}]
 set_input_delay {*}$vclk_edge -min 20 [get_ports {ld_data[*]}]
-set_output_delay {*}$vclk_edge -max 400 [get_ports {st_data[*]}]
+set_output_delay {*}$vclk_edge -max 600 [get_ports {st_data[*]}]
 set_output_delay {*}$vclk_edge -min 0 [get_ports {st_data[*]}]
 
 # Scan chain ends, which carry no functional data but stay timed

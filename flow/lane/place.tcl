@@ -14,7 +14,9 @@ global_placement -timing_driven -density [setting PLACE_DENSITY]
 
 # Port buffers and electrical repair
 estimate_parasitics -placement
-buffer_ports -inputs -outputs
+buffer_ports -inputs
+# Each output drives up to the budget's 20 fF of top wire, which a BUFx2 takes 90 ps at SS to charge.
+buffer_ports -outputs -buffer_cell [setting OUTPUT_PORT_BUFFER BUFx4_ASAP7_75t_R]
 repair_design
 
 # Legalization
