@@ -94,6 +94,15 @@ set_max_delay 1017 -ignore_clock_latency -from $response_launch -to $response_ca
 # No hold relation between the asynchronous clocks
 set_false_path -hold -from $response_launch -to $response_capture
 
+# Twiddle read-back, lanes to dispatcher (vclk)
+set twiddle_read_pins [get_pins {u_lane*/tw_rdata*}]
+set twiddle_read_capture [get_pins {u_dispatch.host_resp_rdata_q*/D}]
+# A lane loads tw_rdata only for a host read and holds it until the next one, and the dispatcher
+# takes it two edges after the lane loads it, so the wire up the spine has two cycles.
+set_multicycle_path -setup 2 -through $twiddle_read_pins -to $twiddle_read_capture
+# Hold stays at the launch edge, as for a one-cycle path
+set_multicycle_path -hold 1 -through $twiddle_read_pins -to $twiddle_read_capture
+
 # Scan ports
 # The tester's timing of shift mode, so that every port has its delay. The last chain holds the hclk
 # flops and is timed against hclk.

@@ -309,9 +309,9 @@ These rules hold with ``CMUL_PER_LANE`` = 2, which is the build.
   was transferred at edge u-1 or earlier and has no load yet. A load with no such op is dropped and
   sets STATUS.LOAD_DROPPED. Loads are never stalled.
 * Stores. The store of an op transferred at edge t reads st_vs as written at edge t+1 or earlier. The
-  vector is written into the store queue at edge t+3, st_valid and st_data are driven from the head of
-  the queue, and the store transfers at the first edge at which st_valid and st_ready are both high,
-  which is edge t+4 at the earliest. Stores leave in op order.
+  vector is written into the store queue at edge t+3, st_valid and st_data are driven from flops at the
+  head of the queue, and the store transfers at the first edge at which st_valid and st_ready are both
+  high, which is edge t+4 at the earliest. Stores leave in op order.
 * Write priority. When two writes reach one register at one edge, a load wins over BFLY vd1, which wins
   over vd0. A BFLY with vd0 = vd1 leaves X2 and X3 in the register.
 * Twiddle bank. A TW op reads the bank that is serving just before its transfer edge, even when a
@@ -720,7 +720,8 @@ every port.
      - out
      - 64
      - inner
-     - Pin flop loaded at a+4 (the SRAM latches at a+2, the read register at a+3).
+     - Pin flop loaded at a+4 (the SRAM latches at a+2, the read register at a+3). It must hold until
+       the next read, because the top samples it two cycles later, at a+6.
 
 ctl_op, ctl_vd0, ctl_vd1, ctl_vs0, ctl_vs1 and ctl_imm carry the compute part of the op word, and the lane
 computes its two positions by the formulas in the section Arithmetic. A TW op reads row ctl_imm[7:0]

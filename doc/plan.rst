@@ -61,9 +61,9 @@ Units
    * - ``u_west_port``
      - ``vpu_west_port``
      - The load registers (512 bits and the valid) and the six-entry store queue, one slice per
-       sample along the west edge. The queue is a circular buffer in every slice, with the slice's own
-       copy of the read and write pointers and the occupancy. st_valid comes from a flop, and each
-       slice's st_data from a six-way selection of its entries by its read pointer.
+       sample along the west edge. Each slice keeps the oldest store in a head register, which drives
+       its st_data, and the stores behind it in a five-entry circular buffer with the slice's own copy
+       of the read and write pointers. st_valid comes from the one occupancy flop at the port.
    * - ``u_ahb``
      - ``vpu_ahb_slave``
      - The AHB-Lite slave on hclk, with ID, the local decode of size, alignment and unmapped
@@ -125,7 +125,9 @@ A load transferred at edge u is held in the west-strip load registers at edge u,
 registers ctl_ld_valid and ctl_ld_vd from the head of the load-destination queue. Both reach the lane
 pin flops at edge u+1, and the data is written through WC at edge u+2. An AHB access to a twiddle bank
 is started by the dispatcher at edge a, reaches the lane pin flops at a+1, is latched by the SRAM at a+2
-and registered at a+3, and a read leaves the tw_rdata pin flop at a+4.
+and registered at a+3, and a read leaves the tw_rdata pin flop at a+4. The dispatcher takes the word
+into its response register at a+6. The lane holds tw_rdata until the next read, so the path from the
+lane pin to the response register is timed over two cycles.
 
 Counted inclusively from the cycle that ends with the transfer, a load is written in cycle 3 against a
 limit of 4, and a permute in cycle 7 against a limit of 7. The permuted samples wait one stage at edge
@@ -168,8 +170,9 @@ Memories
      - Pushed at each ld_en op, popped at each load.
    * - Store queue
      - west strip
-     - 6 x 512 flops
-     - A circular buffer in each slice. The depth follows from the credit round trip (see Budgets).
+     - 512 + 5 x 512 flops
+     - A head register and a five-entry circular buffer in each slice. The depth follows from the
+       credit round trip (see Budgets).
 
 A vclk reset keeps the twiddle SRAM contents and leaves the register bank undefined until written. The
 SRAM contents do not survive scan shift, because the clock gates open with scan_en while the macro
@@ -282,8 +285,8 @@ the lane abstract by the rule below, and the new outline is not final yet.
   ``tw_``, about 1,150 wires or 40% of the tracks, before the crossbar cells.
 * West strip. On the first numbers the strip is 10 x 404 um = 4,040 um². Its 3,584 data flops (3,072
   in the store queue and 512 in the load registers) and 96 pointer flops take 3,680 x 0.36 = 1,325 um²
-  as scan flops, 33% of the strip before the 512 six-way read selections, the port buffers and the hold
-  buffers of the load inputs.
+  as scan flops, 33% of the strip before the read selections and head multiplexers, the port buffers
+  and the hold buffers of the load inputs.
 
 Pins
 ~~~~
@@ -357,12 +360,13 @@ Store queue depth
 ~~~~~~~~~~~~~~~~~
 
 With a store in every op and st_ready high, the store of the op at edge 0 takes its credit at edge 0,
-is written into the queue at edge 3 and leaves at edge 4, because the written entry is at the head
-of the queue and drives the port through the slice's read selection. The returned credit is seen by ops_ready two edges later, so it can
-serve an op transferred at edge 6. The ops at edges 0 to 5 then hold credits at the same time, which is
-six credits. A queue of six entries therefore keeps one op per cycle, and when st_ready is low the
-credits run out and ops_ready falls before the queue can overflow. The testbench measured 1.000 store
-op per cycle with st_ready high (+test=store_rate, signoff bench run).
+is written into the queue at edge 3 and leaves at edge 4, because a store that finds the queue empty
+goes straight into the head register, which drives the port. The returned credit is seen by ops_ready
+two edges later, so it can serve an op transferred at edge 6. The ops at edges 0 to 5 then hold credits
+at the same time, which is six credits. A queue of six entries (the head and five behind it) therefore
+keeps one op per cycle, and when st_ready is low the credits run out and ops_ready falls before the
+queue can overflow. The testbench measured 1.000 store op per cycle with st_ready high
+(+test=store_rate, signoff bench run).
 
 FFT schedule
 ~~~~~~~~~~~~
@@ -441,7 +445,8 @@ top level gets the larger share for its wires. The maximum budgets are these.
    * - tw_rdata output
      - 600 ps
      - 417 ps
-     - From the lane pin up the spine to the dispatcher, through the selection of the lane.
+     - From the lane pin up the spine to the dispatcher, through the selection of the lane. The top
+       times this path over two cycles (see Pipeline and latencies).
    * - xbo_data output
      - 700 ps
      - 317 ps
@@ -477,19 +482,25 @@ Store output budget
 ~~~~~~~~~~~~~~~~~~~
 
 A store output has 1,017 - 510 - 30 = 477 ps at SS from the mean clock arrival at the registers to
-st_data at its pin. The path runs from a slice's read pointer through the selection of its six entries
-(three levels of multiplexing) and the port buffer, about 200 ps at SS, well inside the budget provided
-the strip is clocked at the common latency (the port-skew target holds the strip's registers within 5%
-of the period of the mean).
+st_data at its pin. Every store output comes from a flop (st_valid from the occupancy flop, st_data from
+the head register of its slice), so the path is the flop and the port buffer, provided the strip is
+clocked at the common latency (the port-skew target holds the strip's registers within 5% of the
+period of the mean). The first circular queue drove st_data from the read pointer through a six-way
+selection of the entries, and that path missed by up to 23.8 ps at SS in the routed top.
 
 The harder paths are the handshakes, which arrive 510 ps after the edge. A pop needs st_valid, whose
-flop is the one occupancy count of the queue and sits at the port. st_ready reaches only the three
-read-pointer flops of each slice (48 flops), through an AND with st_valid and a multiplexer, and ld_valid the
-clock-gate enable of each slice's load registers, about 230 um each way from the middle pin. A
-clock-gate enable costs the gate's setup and its lead over its registers (together about 150 ps at
-SS), which is why st_ready reaches no gate. An earlier queue that shifted its entries had st_ready on
-all 96 entry gates, and missed setup at SS by 206 ps after the clock tree. The entry gates are enabled
-by the dispatcher's capture flop and the slice's write pointer, a full cycle from flops.
+flop is the one occupancy count of the queue and sits at the port. st_ready reaches the three
+read-pointer flops and the 32 head flops of each slice (560 flops), through an AND with st_valid and a
+multiplexer, and ld_valid the clock-gate enable of each slice's load registers, about 230 um each way
+from the middle pin. A clock-gate enable costs the gate's setup and its lead over its registers
+(together about 150 ps at SS), which is why st_ready reaches no gate. An earlier queue that shifted its
+entries had st_ready on all 96 entry gates, and missed setup at SS by 206 ps after the clock tree. The
+head flops have a synchronous reset for the same reason. Synthesis turns a plain enable flop into a
+clock gate, but it leaves a flop with a reset as a plain flop with a multiplexer in front. The entry
+gates are enabled by the dispatcher's capture flop and the slice's write pointer, a full cycle from
+flops. Before the head register st_ready reached 48 flops, and its buffer chains along the strip now
+carry more than ten times that load, so the next placement must show that st_ready still meets its
+budget.
 
 Between the levels the strip and the lanes are clocked at the common latency, so ld_data and st_data
 across the row channels see only the residual skew of the balance, which the lane budgets of 400 ps
@@ -563,3 +574,60 @@ The final floorplan uses this outline.
 
 From here on an RTL change needs a reason from a report, a review or a failing test, and it is
 recorded with that reason in the run records.
+
+Changes after the freeze
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two changes were made on the reports of the routed top (run 4). Both keep the behaviour at the unit's
+ports as Barrow-VPU interface gives it. Neither has been placed yet, so the timing figures below are
+still those of run 4 and of the synthesized netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - Change
+     - Reason
+     - What was done
+   * - Twiddle read-back over two cycles
+     - Flat timing of run 4 gave its worst setup slack at SS, -258.9 ps, from u_lane1 tw_rdata[21]
+       through about 330 ps of repeated wire up the spine and the dispatcher's read multiplexer into
+       host_resp_rdata_q, in one cycle.
+     - The dispatcher takes tw_rdata at a+6 instead of a+5, and the func SDC gives the paths through
+       the lanes' tw_rdata pins into host_resp_rdata_q two cycles for setup, with hold at the launch
+       edge. A twiddle read on AHB waits one vclk cycle longer.
+   * - Store head register
+     - The sign-off of run 4 found output setup at SS short by 23.8 ps on 23 of the 548 store
+       outputs, from the read pointer through the six-way selection to st_data.
+     - Each slice drives st_data from a head register, with five entries behind it, so the head and
+       the buffer hold the six stores that the credits allow. The store port behaves as before, cycle
+       for cycle.
+
+The multicycle path holds because a lane loads tw_rdata only for a host read and only one host access
+is in flight at a time. An assertion in the dispatcher checks it in every run of the testbench (Barrow-VPU
+verification, section Assertions). The shift SDC keeps the path at one cycle. In shift the lanes'
+tw_rdata flops move at every edge, so the reason does not hold there, and the 10 ns period leaves
+the path with 9.4 ns of setup slack on the netlist of run 4.
+
+Read with the synthesized netlist, the exception times u_lane1 tw_rdata[21] into
+host_resp_rdata_q[21] against the edge at 2,034.5 ps for setup and the launch edge for hold. That
+netlist has no wire, so the path's slack means little until placement. The head register costs cells,
+because every head bit has a reset and two multiplexers in front of it, and their selects fan out to
+all 512 bits. The queue keeps its 3,072 flops.
+
+.. list-table:: Top synthesis (top-synth flow, SS libraries)
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - RTL
+     - Cells
+     - Flops
+     - Clock gates
+   * - frozen (ec1caf7)
+     - 31,064
+     - 5,936
+     - 161
+   * - with both changes
+     - 33,859
+     - 5,937
+     - 145

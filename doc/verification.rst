@@ -63,6 +63,27 @@ ops_ready is low after each edge from f+2 to r+5 and high after r+6, and that st
 f+3 to r+9. After a vclk reset the first crossing access is placed at the first hclk edge at least
 four hclk cycles after r, and after an hclk reset from edge k+3.
 
+Assertions
+----------
+
+The dispatcher takes a lane's tw_rdata into host_resp_rdata_q two edges after the lane loads it, and
+the SDC times those paths over two cycles. That is only safe while nothing on them moves at the edge in
+between. An assertion in ``vpu_dispatch`` checks this at every edge at which host_resp_rdata_q takes a
+twiddle word. Neither the tw_rdata of any lane nor host_offset_q (which selects the lane and the half)
+may have changed at the edge before. It sits in the RTL rather than in the testbench, because the bench must not
+reach inside the design. It is checked in every RTL run of the bench, at the top and in the lane's
+runs, and a failure fails the run. Synthesis ignores it, and the mutant runs of sign-off read the RTL
+without assertions, so it does not help to catch mutants.
+
+With TW_READ_LATENCY set back to 5 in a copy of the RTL (the one-cycle timing that the SDC no longer
+checks), +test=ahb stopped at a twiddle read at 8,059 ns::
+
+    %Error: vpu_dispatch.sv:586: Assertion failed in barrow_vpu_tb.dut.u_dispatch: tw_rdata or
+    host_offset_q changed one edge before host_resp_rdata_q took the twiddle word
+
+The +test=twswap run stopped with the same message at 6,448 ns. With the value of 6 all ten runs
+pass.
+
 Reset synchronizer
 ------------------
 

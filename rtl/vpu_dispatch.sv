@@ -58,8 +58,10 @@ module vpu_dispatch (
   localparam int STORE_CREDITS = 6;
   localparam int LOAD_QUEUE_DEPTH = 16;
 
-  // Edges from our tw_rd_en flop to the edge that takes the lane's tw_rdata
-  localparam int TW_READ_LATENCY = 5;
+  // Edges from our tw_rd_en flop to the edge that takes the lane's tw_rdata. The lane
+  // loads tw_rdata four edges after tw_rd_en and we take it two edges later, so the
+  // wire from the lane has two cycles, which the SDC states as a multicycle path.
+  localparam int TW_READ_LATENCY = 6;
   // Cycles that lane accesses wait after a swap, until no TW op reads the new loading bank
   localparam logic [1:0] SWAP_HOLD_CYCLES = 2'd3;
 
@@ -565,6 +567,25 @@ module vpu_dispatch (
   assign host_resp_valid = host_resp_valid_q;
   assign host_resp_rdata = host_resp_rdata_q;
   assign host_resp_error = host_resp_error_q;
+
+  // Two-cycle read path check
+  // The SDC times tw_rdata into host_resp_rdata_q over two cycles, which holds only if
+  // no lane's tw_rdata and no lane select moved at the edge before the one that takes
+  // the word. Synthesis ignores the assertion, so these copies are dropped with it.
+  logic [7:0][63:0] tw_rdata_before;
+  logic [15:2]      host_offset_before;
+
+  always_ff @(posedge vclk) begin
+    tw_rdata_before <= tw_rdata;
+    host_offset_before <= host_offset_q;
+  end
+
+  always @(posedge vclk) begin
+    if (rst_n && tw_read_done) begin
+      assert (tw_rdata === tw_rdata_before && host_offset_q === host_offset_before)
+        else $error("tw_rdata or host_offset_q changed one edge before host_resp_rdata_q took the twiddle word");
+    end
+  end
 
   // Reserved op bits and the unused immediate bits
   logic unused_op_bits;

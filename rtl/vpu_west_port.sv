@@ -1,10 +1,9 @@
 // Load registers and store queue along the west edge, one slice per sample slot.
-// Load data is held at its transfer edge and drives the lanes' ld_data pins. The
-// store queue is a six-entry circular buffer in every slice, filled from the lanes'
-// st_data under the dispatcher's capture enable and read out at its head. Each slice
-// keeps its own copy of the read and write pointers, so st_ready reaches only the
-// read pointer of every slice and never a clock-gate enable. Every store that leaves
-// returns its credit to the dispatcher one edge later.
+// Load data is held at its transfer edge and drives the lanes' ld_data pins. Each slice
+// keeps the oldest store in a head register that drives st_data, and the stores behind it
+// in a five-entry circular buffer filled under the dispatcher's capture enable. When a
+// store leaves, the head takes the next entry, or the incoming store if none waits, and
+// st_ready reaches only the slice's read pointer and head, never a clock-gate enable.
 module vpu_west_port (
   input  logic             vclk,
   input  logic             rst_n,
@@ -22,7 +21,8 @@ module vpu_west_port (
   output logic             st_credit_return
 );
 
-  localparam int ENTRIES = 6;
+  // The head and these entries hold the six stores that the dispatcher's credits allow
+  localparam int ENTRIES = 5;
 
   // Queue state at the port
   logic       push;
@@ -30,11 +30,13 @@ module vpu_west_port (
   logic       pop;
   logic [2:0] count_next;
   logic       valid_q;
+  logic       backlog;
   logic       credit_return_q;
 
   assign push = rst_n & st_capture;
   assign pop = valid_q & st_ready;
   assign count_next = count_q + {2'b00, push} - {2'b00, pop};
+  assign backlog = count_q > 3'd1;
 
   always_ff @(posedge vclk) begin
     if (!rst_n) begin
@@ -61,7 +63,8 @@ module vpu_west_port (
     logic [2:0]               read_q;
     logic [2:0]               write_q;
     logic                     slot_pop;
-    logic [31:0]              head_data;
+    logic [31:0]              next_data;
+    logic [31:0]              head_q;
 
     assign store_in = lane_st_data[slot/2][32*(slot%2) +: 32];
 
@@ -80,12 +83,14 @@ module vpu_west_port (
 
     // Pointers of this slice
     // Every slice holds equal copies, kept apart so that each stays next to its own entries.
+    // Every store is written at write_q, the head's own included, and read_q points at the
+    // entry behind the head, so both pointers step by one for each store in and out.
     assign slot_pop = valid_q & st_ready;
 
     (* keep *)
     always_ff @(posedge vclk) begin
       if (!rst_n) begin
-        read_q <= '0;
+        read_q <= 3'd1;
         write_q <= '0;
       end
       else begin
@@ -116,17 +121,30 @@ module vpu_west_port (
       assign entry_data[entry] = entry_q;
     end
 
-    // Head of the slice
+    // Entry behind the head
     always_comb begin
-      head_data = entry_data[0];
+      next_data = entry_data[0];
       for (int entry = 1; entry < ENTRIES; entry++) begin
         if (read_q == 3'(entry)) begin
-          head_data = entry_data[entry];
+          next_data = entry_data[entry];
         end
       end
     end
 
-    assign st_data[32*slot +: 32] = head_data;
+    // Head of the slice
+    // The head has a reset, although st_data is undefined after one, because synthesis then
+    // keeps its load as a multiplexer on a plain flop. Without it the load would become a
+    // clock gate, and st_ready must reach no gate enable.
+    always_ff @(posedge vclk) begin
+      if (!rst_n) begin
+        head_q <= '0;
+      end
+      else if (slot_pop || !valid_q) begin
+        head_q <= backlog ? next_data : store_in;
+      end
+    end
+
+    assign st_data[32*slot +: 32] = head_q;
   end
 
 endmodule
