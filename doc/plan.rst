@@ -243,13 +243,25 @@ lanes stand in two columns of four rows. Row r, counted from the south, holds la
 in orientation R0 and lane 2r+1 in the east column in orientation MY, so the west edge beside row r
 carries exactly samples 4r to 4r+3, the samples of that row. A vertical spine between the columns holds
 the crossbar, the op broadcast, the twiddle access bus and the vclk H across the rows. Mirroring turns the inner
-edge of every lane toward the spine. A strip along the west edge holds the load registers and the store
+edge of every lane toward the spine. The crossbar stands in one band, 240 um tall, at the middle of the
+spine between rows 1 and 2. Every output group needs all sixteen source samples, so with the select
+and output flops in the middle each source bit runs to one place, at most about 220 um from its lane,
+and each output runs as far again to its lane. With a group beside each destination row, as first
+placed, every source bit ran past all four rows through a chain of repeaters, and the first stage
+carried up to 330 um and four multiplexer levels while the second was short. The band is 240 um tall
+and the top is placed at a density of 0.30, because with a 90 um band at 0.55 the global router did not
+converge on the band's fan-in wiring. A strip along the west edge holds the load registers and the store
 queue next to their pins. The north region holds the decode and dispatcher near the ops pins, the
 pattern table, the AHB slave, the crossing and the reset synchronizers.
 
 Above each row runs a plain channel, free of cells and no more than 12 um high, which carries the load
 and store bits of the two lanes of the row (4 x 64 = 256 wires) between their north-edge pins and the
-west strip. The channel above row 3 is a cell-free band along the south side of the north region.
+west strip. The channel above row 3 is a cell-free band along the south side of the north region. Each
+load and store bit of an east lane, and each store bit of a west lane whose pin lies nearer the spine,
+has a repeater in the spine where its channel crosses it, so that a lane pin sees only the wire along
+its own channel (at most about 100 um) and stays within the lane's transition and load budgets. The
+strip is 13.5 um wide: with the head registers it had filled to 62.5% at 10.8 um, and its wiring was
+the most congested of the die.
 Inside each lane the two SRAMs stand one above the other at the outer edge, with their pins facing
 inward.
 
@@ -328,13 +340,20 @@ A root buffer beside the vclk pin, in the middle of the west edge, drives three 
   a row) that feeds the segment's root;
 * from the top of the strip's chain, a branch into the north region.
 
-Each lane has its own tree. The common target is the mean arrival at the lane clock pins plus the lane's
-mean insertion delay from its slow Liberty view. Each top branch root (strip segment, north region,
+Each lane clock pin is driven by a buffer of its own beside it in the spine, so that its transition stays
+within the 30 ps for which the lane's view is written. Each lane has its own tree. The common target is
+the mean arrival at the lane clock pins plus the mean latency of the lane's registers, which the slow
+view records as measured on the routed lane at that transition (283.5 ps at SS on the current lane).
+Until this was set up, the lane's views were written with no parasitics in the timer, which left out
+about 170 ps of the lane's clock and wire delay, and the top balanced to a latency the lane does not
+have (flat timing of top run 4 found the lane registers 215 ps after the north region's). Each top branch root (strip segment, north region,
 spine row) is delayed until its latest branch is within a delay step of the target, and then each
 branch below it is levelled to the target. If a top branch were later than the lanes by nature, the
-lanes would be delayed at their taps instead. A clock gate that clocks a few dozen registers drives
-them directly as an upsized gate, so that it is clocked only its own delay ahead of them; a gate with
-more registers gets a tree of its own. hclk stays in the north region. Flat timing across both levels
+lanes would be delayed at their taps instead. Each clock gate is cloned until every copy clocks at most
+20 registers within 30 um, and each copy drives its registers directly as the kit's largest gate
+(ICGx8DC), so that it is clocked only its own delay ahead of them and its output stays within the kit's
+60 ps clock transition at TT. The first tree let an upsized gate drive up to 40 registers over 50 um,
+which gave 116 ps. hclk stays in the north region. Flat timing across both levels
 checks the result.
 
 Each lane has M1 and M2 rails, M5 and M6 straps and its supply pins on M6. The top level has M8 and M9
@@ -450,25 +469,38 @@ top level gets the larger share for its wires. The maximum budgets are these.
    * - xbo_data output
      - 700 ps
      - 317 ps
-     - From the lane pin along the spine to the crossbar multiplexers and output flops beside every
-       destination row, up to three rows away. This is the longest wire at the top.
+     - From the lane pin along the spine to the crossbar multiplexers and output flops in the middle
+       of the spine, up to about 220 um, with four multiplexer levels. This is the longest path at
+       the top.
    * - xbi_data input
-     - 300 ps
-     - 717 ps
-     - From the crossbar output flop beside the lane to its pin, a short wire.
+     - 600 ps
+     - 417 ps
+     - From the crossbar output flop in the middle of the spine to the lane pin, up to about 220 um.
    * - ld_data input, st_data output
-     - 400 ps
-     - 617 ps
+     - 600 ps
+     - 417 ps
      - Through the row channel between the west strip and the north edge of the lane, across the
-       west lane for the east one.
+       west lane and a spine repeater for the east one.
    * - scan_in input, scan_out output
      - 600 ps in func, 4,000 ps in shift
      - 417 ps in func
      - Along the scan stitching at the top. In shift the period is 10 ns.
 
-Every lane port also has a minimum external delay of 0, inputs and outputs, in both modes and at both
-corners. The lane's hold checks therefore assume that an input changes no earlier than the lane's own
-clock edge at its registers, and the top has to meet that at every lane input. In shift the functional
+The xbi_data, ld_data and st_data budgets were 300, 400 and 400 ps until the lane layout showed 542,
+433 and 349 ps of slack on them while the top's wires ran short, and xbo_data had 0.4 ps left, so
+those three moved to 600 ps.
+
+Every lane input has a minimum external delay of 20 ps and every output one of 0, in both modes and
+at both corners. The lane's hold checks therefore assume that an input changes no earlier than 20 ps
+after the lane's own mean clock edge at its registers, the clock-to-output of the top's fastest flop at
+FF, and the top has to meet that at every lane input.
+
+The electrical budget is the worst of the eight placements: the vclk pin sees at most 30 ps of
+transition (its buffer beside the pin), every other input at most 100 ps, and every output drives at
+most 20 fF (the channel or spine wire to the first repeater). The lane SDC carries these as input
+transitions and output loads, each output has a BUFx4 port buffer for the 20 fF, and the lane's view
+carries them as max_transition and max_capacitance on its pins, so that the top's repair keeps to
+them and sign-off checks them. In shift the functional
 ports keep their functional budgets. scan_en reaches the clock-gate test pins and the scan flops
 directly, and it is held constant in each mode (0 in func, 1 in shift), so it has no budget.
 

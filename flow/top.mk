@@ -23,7 +23,7 @@ TOP_CLOCKGATE_MIN ?= 4
 # Floorplan
 TOP_ASPECT = 1.8
 TOP_CHANNEL ?= 11.88
-TOP_WEST_STRIP ?= 10.8
+TOP_WEST_STRIP ?= 13.5
 TOP_TAP_DISTANCE ?= 25
 
 # Routing layers, read by placement and the floorplan check
@@ -31,7 +31,8 @@ TOP_SIGNAL_LAYERS ?= M2-M7
 TOP_CLOCK_LAYERS ?= M4-M7
 
 # Placement
-TOP_PLACE_DENSITY ?= 0.55
+TOP_PLACE_DENSITY ?= 0.30
+TOP_CROSSBAR_HEIGHT ?= 240
 TOP_REPAIR_TIMING ?= 1
 
 TOP_OPENROAD = openroad -no_init -exit
@@ -81,6 +82,7 @@ top-place: top-pdn
 	  --set 'LIB_FILES=$(TOP_LIBS_SS)' --set TOP_SDC=$(TOP_SDC_FUNC) \
 	  --set SET_RC=$(ASAP7)/setRC.tcl --set SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) --set CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) \
 	  --set PLACE_DENSITY=$(TOP_PLACE_DENSITY) --set REPAIR_TIMING=$(TOP_REPAIR_TIMING) \
+	  --set CROSSBAR_HEIGHT=$(TOP_CROSSBAR_HEIGHT) \
 	  --set REPORT_DIR=$(TOP_DIR)/reports \
 	  -- $(TOP_OPENROAD) flow/top/place.tcl
 
@@ -179,9 +181,8 @@ TOP_RCX_RULES = $(ASAP7)/rcx_patterns.rules
 TOP_GDS_FILES = $(ASAP7)/gds/asap7sc7p5t_28_R_220121a.gds $(ASAP7)/gds/asap7sc7p5t_28_L_220121a.gds
 TOP_LANE_GDS ?= build/vpu_lane/6_final.gds
 
-# The ECO's detailed route can stop on a pin without an access point (DRT-1231) on a net that it did
-# not touch, so the final stage takes the routed database unless TOP_ECO=1.
-TOP_ECO ?= 0
+# The final stage takes the ECO's database; TOP_ECO=0 takes the routed one as it is.
+TOP_ECO ?= 1
 TOP_FINAL_INPUT = $(if $(filter 1,$(TOP_ECO)),$(TOP_DIR)/5_3_eco.odb,$(TOP_DIR)/5_2_route.odb)
 
 top-final: $(if $(filter 1,$(TOP_ECO)),top-eco,top-route)

@@ -17,9 +17,14 @@ estimate_parasitics -global_routing
 report_corners grt_pre_repair
 
 # Repair on the routed estimate, with scan_en free as in the tree stage
-repair_design
+# Slew and load are repaired 20% inside their limits, because the scan enable's long nets came out up
+# to a third slower once extracted than the routed estimate had them.
+repair_design -slew_margin [setting SLEW_MARGIN 20] -cap_margin [setting CAP_MARGIN 20]
 repair_timing -setup -setup_margin [setting SETUP_MARGIN 0] -skip_pin_swap
 repair_timing -hold -hold_margin [setting HOLD_MARGIN 0]
+# Hold repair hangs delay buffers on the scan enable's branches, which can leave one slow, so the slew
+# is repaired once more.
+repair_design -slew_margin [setting SLEW_MARGIN 20] -cap_margin [setting CAP_MARGIN 20]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file [report_file grt_congestion_repair.rpt]

@@ -35,22 +35,19 @@ proc move_sinks {iterms net} {
     }
 }
 
-# Lane insertion delay from its slow view
+# Lane register latency from its slow view
 # The tree builder never sees the lane clock pins, which hang on the trunk, so we read the view ourselves.
-proc lane_insertion {lib} {
+# The view gives the latency of the lane's registers at the clock-pin transition of the lane budget.
+proc lane_latency {lib} {
     set text [exec cat $lib]
-    set text [string range $text [string first {pin("vclk")} $text] end]
-    set found {}
-    foreach kind {min max} {
-        set pattern "timing_type : ${kind}_clock_tree_path;\\s*cell_rise\\(scalar\\)\[^\"\]*\"(\[-0-9.\]+)\""
-        if {[regexp $pattern $text -> value]} {
-            lappend found $kind $value
-        }
+    if {![regexp {register clock latency at this corner: min ([-0-9.]+), max ([-0-9.]+), mean ([-0-9.]+) ps} \
+            $text -> low high mean]} {
+        error "cts: no register clock latency in $lib"
     }
-    return $found
+    return [dict create min $low max $high mean $mean]
 }
-set insertion [lane_insertion [setting LANE_LIB_SS]]
-puts "lane insertion delay at SS (rise, ps): $insertion"
+set insertion [lane_latency [setting LANE_LIB_SS]]
+puts "lane register latency at SS (ps): $insertion"
 
 # A chain of trunk buffers from a net through the given points (um); returns the last output net
 proc clock_chain {prefix master input points} {
@@ -91,13 +88,13 @@ proc area_of {x y} {
 }
 
 # Clock gates
-# A gate is cloned until each copy clocks at most a few dozen registers within one area and a short
-# reach, so that no gated tree spans the spine. Each copy then drives its registers itself, upsized, and
-# is clocked only its own delay ahead of them; st_ready and ld_valid, which reach the gate enables along
+# A gate is cloned until each copy clocks at most 20 registers within one area and 30 um, so that no gated
+# tree spans the spine. Each copy then drives its registers itself as the largest gate, within the kit's
+# 60 ps clock transition at TT, and is clocked only its own delay ahead of them; st_ready and ld_valid, which reach the gate enables along
 # the strip, keep their time that way.
-set direct_gate [setting DIRECT_GATE_MASTER ICGx4_ASAP7_75t_R]
-set direct_limit [setting DIRECT_GATE_SINKS 40]
-set clone_reach [um [setting DIRECT_GATE_REACH 50.0]]
+set direct_gate [setting DIRECT_GATE_MASTER ICGx8DC_ASAP7_75t_R]
+set direct_limit [setting DIRECT_GATE_SINKS 20]
+set clone_reach [um [setting DIRECT_GATE_REACH 30.0]]
 set gates {}
 foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]] && [[$inst findITerm GCLK] getNet] ne "NULL"} {
@@ -241,12 +238,25 @@ set strip_x [expr {[$lane(0) xMin] / double($dbu) - 6.0}]
 set root_net [clock_buffer clock_root [setting CLOCK_ROOT_MASTER BUFx16f_ASAP7_75t_R] $vclk_net \
     [expr {$strip_x - 2.0}] $pin_y]
 
+# A spot in the spine beside a lane's clock pin
+proc clock_pin_spot {iterm} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set lane [[$iterm getInst] getBBox]
+    set pin [$iterm getBBox]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2.0 / $dbu}]
+    if {[$pin xMin] - [$lane xMin] > [$lane xMax] - [$pin xMax]} {
+        return [list [expr {[$lane xMax] / double($dbu) + 2.0}] $y]
+    }
+    return [list [expr {[$lane xMin] / double($dbu) - 4.0}] $y]
+}
+
 # Trunk to the spine and an H across the rows
 # The root drives the channel above row 1 east to the middle of the spine. From there one branch runs up
 # and one down by a row pitch, each ending between two rows and feeding the taps of both, half a pitch
 # away. Every lane clock pin thus sits behind the same buffers and the same length of wire, whatever its
 # row. A buffer stage costs about 50 ps at SS whatever its wire up to a row pitch, so the H has no
-# repeaters.
+# repeaters. Each lane clock pin has a buffer of its own beside it, so that its transition stays within
+# the one the lane's view was written for.
 set pitch [expr {$tap_y(1) - $tap_y(0)}]
 set centre_y [expr {($tap_y(1) + $tap_y(2)) / 2.0}]
 set centre_net [clock_buffer clock_spine_centre [setting CLOCK_ROOT_MASTER BUFx16f_ASAP7_75t_R] $root_net \
@@ -256,7 +266,16 @@ foreach {half rows sign} {upper {3 2} 1 lower {1 0} -1} {
     set split_net [clock_buffer clock_spine_${half} $trunk_buffer $centre_net $spine_x [expr {$centre_y + $sign * $pitch}]]
     foreach row $rows {
         set tap [clock_buffer clock_trunk_tap_$row $trunk_buffer $split_net $spine_x $tap_y($row)]
-        move_sinks $lane_sinks($row) $tap
+        set lane_pin_buffers($row) {}
+        foreach iterm $lane_sinks($row) {
+            lassign [clock_pin_spot $iterm] x y
+            set pin_net [clock_buffer clock_lane_pin_[[$iterm getInst] getName] [setting LANE_PIN_BUFFER BUFx12_ASAP7_75t_R] $tap $x $y]
+            move_sinks [list $iterm] $pin_net
+            lappend lane_pin_buffers($row) "clock_lane_pin_[[$iterm getInst] getName]/A"
+        }
+        if {[llength $crossbar_sinks($row)] == 0} {
+            continue
+        }
         set crossbar [clock_buffer clock_crossbar_root_$row $root_buffer $tap [expr {$spine_x + 1.5}] \
             [expr {$tap_y($row) - 1.0}]]
         move_sinks $crossbar_sinks($row) $crossbar
@@ -353,8 +372,8 @@ estimate_parasitics -placement
 report_clock_tree cts_built
 
 # Common target
-# The lanes' registers sit at the mean arrival at their clock pins plus their own insertion delay from the
-# slow view. Every top branch is brought to that; if a top branch is later by nature, the lanes are
+# The lanes' registers sit at the mean arrival at their clock pins plus their mean register latency from
+# the slow view. Every top branch is brought to that; if a top branch is later by nature, the lanes are
 # delayed at their taps instead, all rows alike.
 set delay_buffer [setting CLOCK_DELAY_BUFFER]
 set step [setting CLOCK_DELAY_STEP]
@@ -365,7 +384,7 @@ set lane_pins {}
 for {set row 0} {$row < 4} {incr row} {
     lappend lane_pins {*}$lane_sinks($row)
 }
-set lane_mean_insertion [expr {([dict get $insertion min] + [dict get $insertion max]) / 2.0}]
+set lane_mean_insertion [dict get $insertion mean]
 set top_nets [list {*}$strip_nets [$north_net getName] {*}$crossbar_nets]
 set top_latest 0.0
 set handle [open $report a]
@@ -395,11 +414,7 @@ while {$top_latest - $lane_target > $step / 2.0 && $lane_delays < $passes} {
     set count [expr {max(1, int(($top_latest - $lane_target) / $step))}]
     for {set index 0} {$index < $count} {incr index} {
         for {set row 0} {$row < 4} {incr row} {
-            set names {}
-            foreach iterm $lane_sinks($row) {
-                lappend names [iterm_name $iterm]
-            }
-            insert_buffer -buffer_cell $delay_buffer -load_pins $names -location [list $spine_x $tap_y($row)] \
+            insert_buffer -buffer_cell $delay_buffer -load_pins $lane_pin_buffers($row) -location [list $spine_x $tap_y($row)] \
                 -buffer_name clock_delay_lanes_${lane_delays}_$row -net_name clock_delay_lanes_${lane_delays}_${row}_net
         }
         incr lane_delays
@@ -446,6 +461,35 @@ foreach name $top_nets {
 }
 puts [format "clock target at SS: %.1f ps" $target]
 balance_to_target [$block findNet hclk] $delay_buffer $step $passes "" clock_delay_hclk $report
+
+# Useful skew for the st_ready captures
+# st_ready arrives 510 ps after the edge and must reach the head, pointer and occupancy flops along the
+# whole strip in the same cycle. Those flops are clocked one delay step after the target, which the port
+# skew allows (5% of the period), because their own outputs to the pins and to the queue have time to spare.
+set late_captures 0
+set late_nets [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    foreach pattern [setting LATE_CAPTURES {u_west_port.*head_q* u_west_port.*read_q* u_west_port.count_q* u_west_port.valid_q*}] {
+        if {[string match $pattern $name]} {
+            set clock [$inst findITerm CLK]
+            if {$clock ne "NULL" && [$clock getNet] ne "NULL"} {
+                dict lappend late_nets [[$clock getNet] getName] [iterm_name $clock]
+            }
+            break
+        }
+    }
+}
+dict for {net pins} $late_nets {
+    regsub -all {[^A-Za-z0-9]+} $net _ label
+    set driver [[[$block findNet $net] getFirstOutput] getInst]
+    lassign [$driver getLocation] x y
+    insert_buffer -buffer_cell $delay_buffer -load_pins $pins -location [list [expr {$x / double($dbu)}] \
+        [expr {$y / double($dbu)}]] -buffer_name clock_late_$label -net_name clock_late_${label}_net
+    incr late_captures [llength $pins]
+}
+estimate_parasitics -placement
+puts "clock: $late_captures st_ready captures on [dict size $late_nets] leaf nets clocked one step late"
 detailed_placement
 
 # Timing with the built tree: port budgets now count from the propagated mean arrival.
@@ -457,6 +501,8 @@ report_corners cts_pre_repair
 report_clock_tree cts_pre_repair
 
 # Repair with scan_en free, so that shift paths get hold repair too
+# The gate clones share their enable nets, which placement's repair never saw.
+repair_design -slew_margin [setting SLEW_MARGIN 10] -cap_margin [setting CAP_MARGIN 10]
 repair_timing -setup -setup_margin [setting SETUP_MARGIN 0] -skip_pin_swap
 repair_timing -hold -hold_margin [setting HOLD_MARGIN 0] -max_buffer_percent [setting HOLD_BUFFER_PERCENT 30]
 detailed_placement

@@ -53,8 +53,21 @@ check_placement -verbose
 # router then clears; what it cannot clear shows in its DRC report and in sign-off's routing check.
 global_route -end_incremental -allow_congestion -congestion_report_file [report_file eco_congestion.rpt]
 
-# Route the changed nets
-detailed_route -output_drc [report_file eco_drc.rpt] -verbose 1
+# Route again from the guides
+# Routing only the changed nets stopped with DRT-1231 (a pin without access point) on a net that the
+# repair had not touched, so every signal wire is destroyed and the router works from the guides, which
+# the incremental global route kept for the untouched nets.
+set destroyed 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+    }
+}
+puts "eco: wires of $destroyed nets destroyed, guides kept"
+detailed_route -output_drc [report_file eco_drc.rpt] -drc_report_iter_step 5 -verbose 1
 check_antennas -report_file [report_file eco_antennas.txt]
 
 write_db [setting OUTPUT]

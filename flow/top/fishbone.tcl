@@ -2,7 +2,8 @@
 # st_ready and ld_valid arrive 510 ps after the edge and must reach every slice of the 440 um strip in
 # the same cycle. Repair buffers such a net as a tree of small buffers with detours, about 2.5 ps/um at
 # SS, so we give each of them a chain of strong buffers up and down the strip instead, one a
-# segment, and keep repair off the chained nets.
+# segment, and keep repair off the chained nets. Each chain buffer feeds the loads near it through rib
+# buffers, one for each run of up to 24 loads.
 
 # Nets within a few cells of a port that fan out far along the strip
 proc broadcast_nets {port min_loads min_span} {
@@ -87,8 +88,46 @@ proc driver_location {net} {
     return [list [$box xMin] [$box yMin]]
 }
 
+# Loads of a chain node in runs of nearby ones along the strip, each run behind a rib buffer of its own,
+# whose net repair may then buffer further
+proc ribs {node_net loads name} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set limit [setting FISHBONE_RIB_LOADS 24]
+    set keyed {}
+    foreach iterm $loads {
+        lappend keyed [list [lindex [[$iterm getInst] getLocation] 1] $iterm]
+    }
+    set sorted [lsort -integer -index 0 $keyed]
+    set count 0
+    for {set start 0} {$start < [llength $sorted]} {incr start $limit} {
+        set run [lrange $sorted $start [expr {$start + $limit - 1}]]
+        set sum_x 0
+        set sum_y 0
+        foreach pair $run {
+            lassign [[[lindex $pair 1] getInst] getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set rib [odb::dbInst_create $block [[ord::get_db] findMaster [setting FISHBONE_RIB_BUFFER BUFx8_ASAP7_75t_R]] \
+            ${name}_rib_$count]
+        $rib setLocation [expr {$sum_x / [llength $run]}] [expr {$sum_y / [llength $run]}]
+        $rib setPlacementStatus PLACED
+        [$rib findITerm A] connect $node_net
+        set output [odb::dbNet_create $block ${name}_rib_${count}_net]
+        [$rib findITerm Y] connect $output
+        foreach pair $run {
+            set iterm [lindex $pair 1]
+            $iterm disconnect
+            $iterm connect $output
+        }
+        incr count
+    }
+    return $count
+}
+
 # A chain up and a chain down from the driver, one buffer a step, each feeding the loads within half a
-# step of it
+# step of it through its ribs
 proc fishbone {net master step_um} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -132,16 +171,23 @@ proc fishbone {net master step_um} {
             [$inst findITerm A] connect $input
             set output [odb::dbNet_create $block ${name}_net]
             [$inst findITerm Y] connect $output
-            foreach iterm $node_loads {
-                $iterm disconnect
-                $iterm connect $output
-            }
+            incr buffers [ribs $output $node_loads $name]
             lappend chained $output
             set input $output
             incr index
             incr buffers
         }
     }
+    # the loads left near the driver
+    set name [$net getName]
+    regsub -all {[^A-Za-z0-9_]} $name _ name
+    set near {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string first ${name}_ [[$iterm getInst] getName]] != 0} {
+            lappend near $iterm
+        }
+    }
+    incr buffers [ribs $net $near ${name}_near]
     lappend chained $net
     foreach chained_net $chained {
         $chained_net setDoNotTouch 1

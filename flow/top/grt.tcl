@@ -21,7 +21,7 @@ estimate_parasitics -global_routing
 report_corners grt_pre_repair
 
 # Repair on the routed estimate, with scan_en free as in the tree stage
-repair_design
+repair_design -slew_margin [setting SLEW_MARGIN 10] -cap_margin [setting CAP_MARGIN 10]
 repair_timing -setup -setup_margin [setting SETUP_MARGIN 0] -skip_pin_swap
 repair_timing -hold -hold_margin [setting HOLD_MARGIN 0] -max_buffer_percent [setting HOLD_BUFFER_PERCENT 30]
 global_route -start_incremental

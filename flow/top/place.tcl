@@ -5,25 +5,6 @@ read_sdc [setting TOP_SDC]
 set_parasitics
 source [setting FLOW_DIR]/top/regions.tcl
 
-# Plain channel wiring
-# The load and store bits run unbuffered through the cell-free channel above each row, so repair
-# keeps off those nets, and the load registers that drive them get the strongest scan flop.
-set channel_nets 0
-foreach inst [get_cells u_lane*] {
-    foreach pin [get_pins -of_objects $inst -filter "name =~ ld_data* || name =~ st_data*"] {
-        set net [get_nets -of_objects $pin]
-        set_dont_touch $net
-        incr channel_nets
-        foreach driver [get_pins -of_objects $net -filter "direction == output"] {
-            set cell [get_cells -of_objects $driver]
-            if {[string match SDFHx* [get_property [get_lib_cells -of_objects $cell] name]]} {
-                replace_cell $cell SDFHx4_ASAP7_75t_R
-            }
-        }
-    }
-}
-puts "channel nets kept unbuffered: $channel_nets"
-
 # global placement
 # The placer counts every placement blockage into each region's fixed area, wherever it lies,
 # which drives the regions' density below zero and the placer to diverge (GPL-0305). We lift
@@ -36,7 +17,7 @@ foreach blockage [$block getBlockages] {
     lappend blockage_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     odb::dbBlockage_destroy $blockage
 }
-global_placement -timing_driven -density [setting PLACE_DENSITY] -skip_io
+global_placement -timing_driven -routability_driven -density [setting PLACE_DENSITY] -skip_io
 foreach box $blockage_boxes {
     odb::dbBlockage_create $block {*}$box
 }
@@ -47,12 +28,68 @@ foreach box $blockage_boxes {
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 source [setting FLOW_DIR]/top/fishbone.tcl
+
+# Channel repeaters
+# The load and store bits run through the cell-free channel above each row, those of an east lane across
+# the west lane's channel and the spine as well, up to 250 um. Repair's buffers on them would land in the
+# channels and be moved far off. Each bit of an east lane, and each store bit of a west lane whose pin
+# lies nearer the spine than the strip, gets a repeater of its own in the spine where its channel crosses
+# it, so that the lane pin sees only the wire along its own channel. Repair keeps off that wire until it
+# has run. The strip itself has no room for repeaters.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set ::channel_nets {}
+set repeaters 0
+proc channel_repeater {pin master x y} {
+    regsub -all {[^A-Za-z0-9]+} [get_full_name $pin] _ name
+    if {[get_property $pin direction] eq "input"} {
+        set loads [list $pin]
+    } else {
+        set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+    }
+    insert_buffer -buffer_cell $master -load_pins $loads -location [list $x $y] \
+        -buffer_name channel_$name -net_name channel_${name}_net
+    lappend ::channel_nets [get_nets -of_objects $pin]
+}
+for {set index 0} {$index < 8} {incr index} {
+    set lane_box [[$block findInst u_lane$index] getBBox]
+    set y [expr {[$lane_box yMax] / double($dbu) + [setting CHANNEL 11.88] / 2.0}]
+    if {$index % 2} {
+        set x [expr {[$lane_box xMin] / double($dbu) - 4.0}]
+        foreach pin [get_pins u_lane$index/ld_data*] {
+            channel_repeater $pin [setting CHANNEL_LOAD_BUFFER BUFx6f_ASAP7_75t_R] $x $y
+            incr repeaters
+        }
+        foreach pin [get_pins u_lane$index/st_data*] {
+            channel_repeater $pin [setting CHANNEL_STORE_BUFFER BUFx8_ASAP7_75t_R] $x $y
+            incr repeaters
+        }
+    } else {
+        set x [expr {[$lane_box xMax] / double($dbu) + 2.0}]
+        set middle [expr {([$lane_box xMin] + [$lane_box xMax]) / 2}]
+        foreach pin [get_pins u_lane$index/st_data*] {
+            set box [[[$block findInst u_lane$index] findITerm [lindex [split [get_full_name $pin] /] end]] getBBox]
+            if {[$box xMin] > $middle} {
+                channel_repeater $pin [setting CHANNEL_STORE_BUFFER BUFx8_ASAP7_75t_R] $x $y
+                incr repeaters
+            }
+        }
+    }
+}
+foreach net $::channel_nets {
+    set_dont_touch $net
+}
+puts "channel repeaters: $repeaters"
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports scan_mode]
-repair_design
+# Repair aims 10% inside every limit, or the lane pins' transition and load limits are met only just.
+repair_design -slew_margin [setting SLEW_MARGIN 10] -cap_margin [setting CAP_MARGIN 10]
 # repair_timing's unbuffering stops on a kept net (ODB-0372), so the chains are free from here on.
 foreach net $::fishbone_nets {
     $net setDoNotTouch 0
+}
+foreach net $::channel_nets {
+    unset_dont_touch $net
 }
 read_sdc [setting TOP_SDC]
 repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_R/L

@@ -1,10 +1,10 @@
-# Placement regions of the top: the west port in the west strip, each crossbar group beside its
-# destination lane in the spine, the dispatcher and host port in the north region.
+# Placement regions of the top: the west port in the west strip, the crossbar in the middle of the
+# spine, the dispatcher and host port in the north region.
 
 # Synthesis is flat, so only registers and clock gates keep their unit's name, with generate
 # indices as escaped brackets. We name members by prefix and then give each group the logic that
-# feeds only its own members. The placer treats every region as a fence, so the middle of the
-# spine stays outside all regions for the shared logic and the broadcast buffers.
+# feeds only its own members. The placer treats every region as a fence, so the spine above and below
+# the crossbar stays outside all regions for the shared logic, the repeaters and the broadcast buffers.
 
 proc is_logic {inst} {
     set master [$inst getMaster]
@@ -275,7 +275,6 @@ foreach inst [$block getInsts] {
 set strip_east [expr {[$lane(0) xMin] - $halo}]
 set spine_west [expr {[$lane(0) xMax] + $halo}]
 set spine_east [expr {[$lane(1) xMin] - $halo}]
-set spine_open [expr {($spine_east - $spine_west) * 3 / 10}]
 set north_south 0
 foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
@@ -291,16 +290,18 @@ if {$north_south == 0} {
 set strip_open [expr {40 * [[[lindex [$block getRows] 0] getSite] getWidth]}]
 add_region west_port [list [$core xMin] [$core yMin] [expr {$strip_east - $strip_open}] $north_south] {u_west_port.}
 
-# Crossbar groups, each in the part of the spine next to its lane
-set middle [expr {($spine_west + $spine_east) / 2}]
-for {set index 0} {$index < 8} {incr index} {
-    if {$index % 2 == 0} {
-        set box [list $spine_west [$lane($index) yMin] [expr {$middle - $spine_open / 2}] [$lane($index) yMax]]
-    } else {
-        set box [list [expr {$middle + $spine_open / 2}] [$lane($index) yMin] $spine_east [$lane($index) yMax]]
-    }
-    add_region crossbar_lane$index $box [list "u_crossbar.g_lane\\\[$index\\\]."]
-}
+# Crossbar in the middle of the spine
+# Every group takes its sixteen samples from all rows, so with the select and output flops in a band
+# at the middle of the spine each of the two stages spans about half of it: up to about 220 um from a
+# source lane's pins, and as far again to the destination lane's pins. Each source bit then runs to one
+# place instead of past every row. The band is 240 um tall and the top is placed at a density of 0.30,
+# because at 90 um and 0.55 the band's fan-in wiring kept the global router in maze routing for over
+# half an hour.
+set crossbar_height [expr {round([setting CROSSBAR_HEIGHT 240.0] * $dbu)}]
+set crossbar_middle [expr {([$lane(2) yMax] + [$lane(4) yMin]) / 2}]
+set crossbar_low [expr {$crossbar_middle - $crossbar_height / 2}]
+set crossbar_high [expr {$crossbar_middle + $crossbar_height / 2}]
+add_region crossbar [list $spine_west $crossbar_low $spine_east $crossbar_high] [list "u_crossbar."]
 
 # North region, east of the ops pins' buffers and above a band of rows left for the logic that
 # the north region shares with the spine and the strip
@@ -308,15 +309,11 @@ set north_open [expr {16 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
 add_region north [list [expr {$strip_east + $halo}] [expr {$north_south + $north_open}] [$core xMax] [$core yMax]] \
     {u_dispatch. u_ahb. u_cdc. u_vclk_reset_sync. u_hclk_reset_sync.}
 
-# Free areas outside every region: the middle of the spine, the spine across the channels, the
-# northwest corner beside the ops pins, the east column of the strip and the band in the north
+# Free areas for cells of no region: the spine below and above the crossbar, the northwest corner
+# beside the ops pins, the east column of the strip and the band in the north
 set ::top_level_boxes [list \
-    [list [expr {$middle - $spine_open / 2}] [$core yMin] [expr {$middle + $spine_open / 2}] $north_south] \
+    [list $spine_west [$core yMin] $spine_east $crossbar_low] \
+    [list $spine_west $crossbar_high $spine_east $north_south] \
     [list [$core xMin] $north_south [expr {$strip_east + $halo}] [$core yMax]] \
     [list [expr {$strip_east - $strip_open}] [$core yMin] $strip_east $north_south] \
     [list [$core xMin] $north_south [$core xMax] [expr {$north_south + $north_open}]]]
-for {set row 0} {$row < 4} {incr row} {
-    set index [expr {2 * $row}]
-    set top [expr {$row < 3 ? [$lane([expr {$index + 2}]) yMin] : $north_south}]
-    lappend ::top_level_boxes [list $spine_west [$lane($index) yMax] $spine_east $top]
-}
