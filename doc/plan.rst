@@ -353,7 +353,13 @@ lanes would be delayed at their taps instead. Each clock gate is cloned until ev
 20 registers within 30 um, and each copy drives its registers directly as the kit's largest gate
 (ICGx8DC), so that it is clocked only its own delay ahead of them and its output stays within the kit's
 60 ps clock transition at TT. The first tree let an upsized gate drive up to 40 registers over 50 um,
-which gave 116 ps. hclk stays in the north region. Flat timing across both levels
+which gave 116 ps.
+
+The flops in the strip that st_ready reaches (the head registers, the pointer copies and the occupancy
+flops) are clocked one delay step (about 30 ps at SS) after the common target. st_ready arrives 510 ps
+after the edge and must cross up to 230 um of strip and 560 loads in the same cycle, and it missed by
+about 108 ps after the tree in the trial runs. The step stays within the port skew of 5% of the period,
+and the outputs of those flops (st_data, st_valid and the queue) have time to spare. hclk stays in the north region. Flat timing across both levels
 checks the result.
 
 Each lane has M1 and M2 rails, M5 and M6 straps and its supply pins on M6. The top level has M8 and M9
