@@ -280,6 +280,10 @@ the lane abstract by the rule below, and the new outline is not final yet.
   lane core is at least 86 um tall. The lane placement (lane-place, commit 0d4b62c) has a core of
   98.064 x 98.280 um with 28,009 placed cells besides the taps and 3,831 um² of cell area. Cells, taps
   and SRAMs cover 54.3% of the core.
+* Lane utilization. The 54% target is the area of the cells, taps and SRAMs over the core area of the
+  placed lane (lane-place), fill excluded. The tree, hold repair and routing repair then add cells; the
+  floorplan check measures both stages and allows 2 points of growth after placement. The lane of
+  this session's budgets places at 54.0% and routed at 55.5% before its last repair change.
 * Top logic. The first top synthesis gives 32,502 cells and 5,826 flops, and the plan now takes that
   size in place of the 18,000 cells first estimated. Most of it is storage. The store queue (3,072
   flops), the load registers (512), the crossbar output and select flops (576) and the pattern table

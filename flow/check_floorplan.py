@@ -25,6 +25,8 @@ def main():
     parser.add_argument("odb")
     parser.add_argument("--utilization", type=float, required=True, help="target, as a fraction")
     parser.add_argument("--tolerance", type=float, default=3.0, help="points of utilization")
+    parser.add_argument("--placed", help="the placed database, when odb is a later stage: the target holds there")
+    parser.add_argument("--growth", type=float, default=2.0, help="points that utilization may grow after placement")
     parser.add_argument("--signal-layers", required=True, help="the flow's signal routing layers, e.g. M2-M6")
     parser.add_argument("--clock-layers", required=True, help="the flow's clock routing layers")
     parser.add_argument("--macro-halo", type=float, required=True, help="keep-out around each macro, um")
@@ -52,19 +54,31 @@ def main():
     macros = [inst for inst in instances if inst.getMaster().isBlock()]
     cells = [inst for inst in instances if not inst.getMaster().isBlock()]
 
-    # Utilization: cells, taps and macros over the core
-    used = 0
-    for inst in instances:
-        master = inst.getMaster()
-        if master.getType() in ("CORE_SPACER",) or master.getName().startswith(("FILLER", "DECAP")):
-            continue
-        used += master.getWidth() * master.getHeight()
-    core_area = core.dx() * core.dy()
-    utilization = 100.0 * used / core_area
+    # Utilization: cells, taps and macros over the core, at placement and at this stage
+    def utilization_of(chip_block):
+        used = 0
+        for inst in chip_block.getInsts():
+            master = inst.getMaster()
+            if master.getType() in ("CORE_SPACER",) or master.getName().startswith(("FILLER", "DECAP")):
+                continue
+            used += master.getWidth() * master.getHeight()
+        area = chip_block.getCoreArea()
+        return 100.0 * used / (area.dx() * area.dy())
+
+    utilization = utilization_of(block)
     target = 100.0 * args.utilization
-    notes.append(f"utilization {utilization:.1f}% (target {target:.0f}%, core {um(core.dx()):.3f} x {um(core.dy()):.3f} um)")
-    if abs(utilization - target) > args.tolerance:
-        failures.append(f"utilization {utilization:.1f}% is off the target {target:.0f}% by more than {args.tolerance} points")
+    placed = utilization
+    if args.placed:
+        placed_database = odb.read_db(odb.dbDatabase.create(), args.placed)
+        if placed_database is None:
+            sys.exit(f"cannot read {args.placed}")
+        placed = utilization_of(placed_database.getChip().getBlock())
+        notes.append(f"utilization {placed:.1f}% placed, {utilization:.1f}% here (growth {utilization - placed:+.1f} points)")
+        if utilization - placed > args.growth:
+            failures.append(f"utilization grew {utilization - placed:.1f} points after placement, more than {args.growth}")
+    notes.append(f"utilization {placed:.1f}% at placement (target {target:.0f}%, core {um(core.dx()):.3f} x {um(core.dy()):.3f} um)")
+    if abs(placed - target) > args.tolerance:
+        failures.append(f"utilization {placed:.1f}% at placement is off the target {target:.0f}% by more than {args.tolerance} points")
 
     # SLVT share of the standard cells
     logic = [inst for inst in cells if not inst.getMaster().getName().startswith(("FILLER", "TAPCELL", "DECAP"))]

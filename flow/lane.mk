@@ -231,7 +231,7 @@ lane-abstract: $(LANE_ABSTRACT_STAGE)
 # Floorplan and scan targets on the placed lane
 LANE_CHECK_DB ?= $(LANE_DIR)/3_place.odb
 lane-check: lane-place
-	openroad -python -exit flow/check_floorplan.py $(LANE_CHECK_DB) \
+	openroad -python -exit flow/check_floorplan.py $(LANE_CHECK_DB) --placed $(LANE_DIR)/3_place.odb \
 	  --utilization $(LANE_UTILIZATION) --signal-layers $(LANE_SIGNAL_LAYERS) --clock-layers $(LANE_CLOCK_LAYERS) \
 	  --macro-halo $(LANE_MACRO_HALO) --tap-distance 30
 
