@@ -127,7 +127,8 @@ TOP_HOLD_MARGIN ?= 10
 
 top-cts: top-stitch
 	$(TOP_STAGE) --name top_cts --output $(TOP_DIR)/4_cts.odb --log $(TOP_DIR)/logs/4_cts.log \
-	  --inputs flow/top/cts.tcl flow/top/clock_targets.tcl flow/clock_balance.tcl $(TOP_CORNER_INPUTS) $(TOP_DIR)/3_stitch.odb \
+	  --inputs flow/top/cts.tcl flow/top/clock_targets.tcl flow/clock_balance.tcl flow/top/regions.tcl $(TOP_CORNER_INPUTS) $(TOP_DIR)/3_stitch.odb \
+	  --set CROSSBAR_HEIGHT=$(TOP_CROSSBAR_HEIGHT) \
 	  $(TOP_BASE_SETTINGS) $(TOP_CORNER_SETTINGS) --set INPUT=$(TOP_DIR)/3_stitch.odb --set OUTPUT=$(TOP_DIR)/4_cts.odb \
 	  --set LANE_LIB_SS=$(TOP_LANE_LIB_SS) \
 	  --set CTS_ROOT_BUFFER=$(TOP_CTS_ROOT_BUFFER) --set 'CTS_BUFFERS=$(TOP_CTS_BUFFERS)' \
@@ -142,7 +143,8 @@ TOP_ROUTING_ADJUSTMENT ?= 0.25
 
 top-grt: top-cts
 	$(TOP_STAGE) --name top_grt --output $(TOP_DIR)/5_1_grt.odb --log $(TOP_DIR)/logs/5_1_grt.log \
-	  --inputs flow/top/grt.tcl flow/top/lane_tracks.tcl $(TOP_CORNER_INPUTS) $(TOP_DIR)/4_cts.odb \
+	  --inputs flow/top/grt.tcl flow/top/lane_tracks.tcl flow/top/regions.tcl $(TOP_CORNER_INPUTS) $(TOP_DIR)/4_cts.odb \
+	  --set CROSSBAR_HEIGHT=$(TOP_CROSSBAR_HEIGHT) \
 	  $(TOP_BASE_SETTINGS) $(TOP_CORNER_SETTINGS) --set INPUT=$(TOP_DIR)/4_cts.odb --set OUTPUT=$(TOP_DIR)/5_1_grt.odb \
 	  --set ROUTING_ADJUSTMENT=$(TOP_ROUTING_ADJUSTMENT) \
 	  --set SETUP_MARGIN=$(TOP_SETUP_MARGIN) --set HOLD_MARGIN=$(TOP_HOLD_MARGIN) \

@@ -505,6 +505,10 @@ report_clock_tree cts_pre_repair
 repair_design -slew_margin [setting SLEW_MARGIN 10] -cap_margin [setting CAP_MARGIN 10]
 repair_timing -setup -setup_margin [setting SETUP_MARGIN 0] -skip_pin_swap
 repair_timing -hold -hold_margin [setting HOLD_MARGIN 0] -max_buffer_percent [setting HOLD_BUFFER_PERCENT 30]
+# Repair's buffers that landed on a lane or in a channel move to the nearest open area first.
+source [setting FLOW_DIR]/top/regions.tcl
+adopt_new_cells
+move_to_open_areas
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -17,6 +17,10 @@ proc is_logic {inst} {
 proc add_region {name box prefixes} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
+    # A later stage reads the regions from the database and needs only the procedures and open areas.
+    if {[$block findRegion $name] ne "NULL"} {
+        return
+    }
     set region [odb::dbRegion_create $block $name]
     $region setRegionType INCLUSIVE
     odb::dbBox_create $region {*}$box

@@ -1,0 +1,57 @@
+Top trial runs after run 4
+==========================
+
+After top run 4 we ran the top from synthesis to global route nine times (build/barrow_vpu_x1 to x9),
+each on the lane view of the moment, to judge the clock, crossbar, channel and strip changes before a
+full run. None of them was routed in detail. The lane was closed twice alongside (v6c and v6e).
+
+Lane view without parasitics
+----------------------------
+
+Flat timing of run 4 put the lane registers 215 ps after the north region's. Timing the routed lane
+alone from its clock port showed why: the lane's Liberty views had been written with every net
+unannotated, because ``extract_parasitics`` does not annotate the timer by itself::
+
+    Found 30641 unannotated drivers.
+    rising_edge tw_rdata[21] at 11.52 fF: 380 ps in the old view, 547 ps measured
+
+The view script now writes the SPEF and reads it back. Arcs measured from the clock port then agree
+with write_timing_model's within 0.1 ps, and the view carries the register latency at the budget's
+30 ps clock transition (SS min 250.4, max 304.0, mean 283.5 ps on lane v6c). The top's clock target
+rose from about 598 ps to 639 ps at SS accordingly.
+
+Trials
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 50
+
+   * - Run
+     - Change
+     - Result
+   * - x1
+     - Crossbar in a 90 um band at the spine's middle, density 0.55, lane pin buffers, gates to 20
+       registers as ICGx8DC
+     - Placement -481 ps, all on st_ready into the new head registers (560 loads behind the old
+       chain). Global route still in maze routing after 30 minutes; stopped.
+   * - x2, x3
+     - 180 um band, rib buffers under the st_ready and ld_valid chains, spine repeaters for east
+       lanes
+     - x3 after the tree: setup -125.7 ps, all st_ready. East-lane ld_data still at 238 ps of slew:
+       repair had put a buffer between the repeater and the pin, and legalization moved it far off.
+       Global route again in maze routing; stopped.
+   * - x4
+     - Lane-side repeater wires kept from repair until it has run
+     - East-lane pins within their limits at placement.
+   * - x5, x6
+     - Placement padding on the crossbar cells, 240 um band
+     - Padding changed nothing (identical slack to x4). Stopped.
+   * - x7, x8
+     - Density 0.35 (180 um band) and 0.30 (240 um band)
+     - x8: crossbar pin density below the strip's. After the tree -107.6 ps, st_ready only. Global
+       route did not finish in 25 minutes; a wire-demand estimate put the worst bins in the strip
+       (max 0.93 of capacity against 0.50 in run 4).
+   * - x9
+     - Strip 13.5 um, no repeaters in the strip, st_ready captures one step late
+     - Strip wire demand max 0.57. See below.
