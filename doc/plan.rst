@@ -109,7 +109,7 @@ from edge n on. The table follows one op through the unit with ``CMUL_PER_LANE``
    * - 3
      - lanes, spine, west strip
      - The twiddle word is registered beside the macro and BFLY stage 1 runs. The crossbar output
-       flops beside each lane take their samples. The store vector is written into the store queue.
+       flops in the middle of the spine take their samples. The store vector is written into the store queue.
    * - 4
      - lanes, west strip
      - First multiplier stage, BFLY stage 2 and scaling. The xbi_data pin flop takes the permuted
@@ -284,8 +284,10 @@ the lane abstract by the rule below, and the new outline is not final yet.
   placed lane (lane-place), fill excluded. The tree, hold repair and routing repair then add cells; the
   floorplan check measures both stages and allows 2 points of growth after placement. The lane of
   this session's budgets places at 54.0% and routed at 55.5% before its last repair change.
-* Top logic. The first top synthesis gives 32,502 cells and 5,826 flops, and the plan now takes that
-  size in place of the 18,000 cells first estimated. Most of it is storage. The store queue (3,072
+* Top logic. The first top synthesis gave 32,502 cells and 5,826 flops, and the plan takes the
+  synthesized size in place of the 18,000 cells first estimated: 31,064 cells at RTL freeze (three-flop
+  reset synchronizers, circular store queue) and 33,859 with the head registers (see Changes after
+  the freeze). Most of it is storage. The store queue (3,072
   flops), the load registers (512), the crossbar output and select flops (576) and the pattern table
   (1,024) are 5,184 of the 5,826 flops.
 * Die height. Four lane heights, four channels of at most 12 um, the south margin and the north
@@ -545,7 +547,7 @@ carry more than ten times that load, so the next placement must show that st_rea
 budget.
 
 Between the levels the strip and the lanes are clocked at the common latency, so ld_data and st_data
-across the row channels see only the residual skew of the balance, which the lane budgets of 400 ps
+across the row channels see only the residual skew of the balance, which the lane budgets of 600 ps
 cover. Load inputs of the die have a minimum external delay of 0 against the same mean, so they need
 only the hold delay of the residual skew.
 
@@ -570,7 +572,7 @@ Targets
      - 2,129 cycles (+test=workload, signoff bench run)
    * - Size
      - 28,000 cells a lane, 18,000 at the top
-     - 28,782 cells a lane (lane-synth) and 32,502 at the top (first top synthesis)
+     - 28,782 cells a lane (lane-synth) and 33,859 at the top (top-synth after the freeze changes)
    * - Lane utilization
      - 54%
      - 54.3% (lane-place)
