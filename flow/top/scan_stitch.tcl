@@ -186,7 +186,11 @@ unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports scan_mode]
 set_parasitics
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin [setting SLEW_MARGIN 10] -cap_margin [setting CAP_MARGIN 10]
+# Repair's buffers that landed on a lane or in a channel move to the nearest open area first.
+source [setting FLOW_DIR]/top/regions.tcl
+adopt_new_cells
+move_to_open_areas
 detailed_placement
 optimize_mirroring
 check_placement -verbose
