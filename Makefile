@@ -53,8 +53,39 @@ CI_LANE_VIEW = LANE_ABSTRACT_STAGE=lane-place LANE_ABSTRACT_INPUT=$(LANE_DIR)/3_
   LANE_ABSTRACT_DIR=$(LANE_DIR)/abstract_placed TOP_LANE_ABSTRACT=$(LANE_DIR)/abstract_placed \
   TOP_DIR=build/barrow_vpu_ci
 
-ci: model-check lint bench lane-placed-check lane-check
-	$(MAKE) top-check early $(CI_LANE_VIEW)
+# CI steps run side by side, each with a fixed thread count: 8 in the lane flow, 4 in the top flow
+# and the -j below in signoff, which builds a level's bench and coverage models at once from -j 5.
+# The lane's bench starts after the lane placement, so that about 14 threads run at a time.
+CI_STEPS = 6
+CI_BENCH_JOBS = 5
+CI_EARLY_JOBS = 1
+
+.PHONY: ci-checks ci-lock ci-bench-top ci-bench-lane ci-early-lane ci-early-top
+
+ci:
+	$(MAKE) --jobs=$(CI_STEPS) --keep-going --output-sync=target --no-print-directory ci-checks $(CI_LANE_VIEW)
+
+ci-checks: model-check lint ci-bench-top ci-bench-lane lane-placed-check lane-check ci-early-lane \
+  top-check ci-early-top
+
+ci-lock:
+	signoff lock
+
+ci-bench-top: ci-lock
+	signoff run signoff/barrow_vpu.toml --only lock,design,bench,coverage,mutants -j $(CI_BENCH_JOBS) \
+	  --out $(SIGNOFF_OUT)/barrow_vpu.bench
+
+ci-bench-lane: ci-lock | lane-place
+	signoff run signoff/vpu_lane.toml --only lock,design,bench,coverage,mutants -j $(CI_BENCH_JOBS) \
+	  --out $(SIGNOFF_OUT)/vpu_lane.bench
+
+ci-early-lane: lane-place
+	signoff run signoff/vpu_lane.toml --early $(LANE_DIR)/3_place.odb -j $(CI_EARLY_JOBS) \
+	  --out $(SIGNOFF_OUT)/vpu_lane.early
+
+ci-early-top: top-place
+	signoff run signoff/barrow_vpu.toml --early $(TOP_DIR)/3_place.odb -D lane_views=$(TOP_LANE_ABSTRACT) \
+	  -j $(CI_EARLY_JOBS) --out $(SIGNOFF_OUT)/barrow_vpu.early
 
 # Whole sign-off of both levels, the lane first, then the project's own checks on the final layouts
 signoff: all

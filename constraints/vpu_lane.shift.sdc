@@ -20,12 +20,10 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 # In shift, scan_en is held high to open every clock gate and select the scan inputs.
 set_case_analysis 1 [get_ports scan_en]
 
-# Port loads and transitions, the worst of the eight placements in the top
-# The top drives vclk from a buffer beside the pin and repairs every other net at a lane pin to these
-# limits, which the abstract carries as max_transition and max_capacitance.
-set_input_transition 30 [get_ports vclk]
-set_input_transition 100 [all_inputs -no_clocks]
+# Port loads and drivers
+# Each output drives at most 20 fF of top wire to its first repeater, the worst of the eight placements.
 set_load 20 [all_outputs]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 
 # Port budgets against the mean clock arrival at the registers
 # Inputs change no earlier than 20 ps after that edge, the clock-to-Q of the top's fastest flop at FF.

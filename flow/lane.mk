@@ -204,6 +204,11 @@ lane-gds: lane-final
 LANE_CORNERS ?= SS TT FF
 lane_corner = $(shell echo $(1) | tr A-Z a-z)
 
+# Electrical budget of the lane pins in the top, which the view carries: the transition at the vclk pin
+# (a buffer beside it) and the most that the top may give any other input (ps)
+LANE_CLOCK_TRANSITION ?= 30
+LANE_PIN_MAX_TRANSITION ?= 100
+
 # CI takes the abstract of the placed lane instead, through these three settings
 LANE_ABSTRACT_STAGE ?= lane-final
 LANE_ABSTRACT_INPUT ?= $(LANE_DIR)/6_final.odb
@@ -223,6 +228,7 @@ lane-abstract: $(LANE_ABSTRACT_STAGE)
 	  $(call asap7_libs,$(corner),$(LANE_VTS)) $(SRAM_LIB) $(ASAP7)/setRC.tcl $(LANE_RCX_RULES) \
 	  $(LANE_BASE_SETTINGS) --set INPUT=$(LANE_ABSTRACT_INPUT) --set VIEW=liberty --set CORNER=$(corner) \
 	  --set RCX_RULES=$(LANE_RCX_RULES) \
+	  --set CLOCK_TRANSITION=$(LANE_CLOCK_TRANSITION) --set PIN_MAX_TRANSITION=$(LANE_PIN_MAX_TRANSITION) \
 	  --set 'LIB_FILES=$(call asap7_libs,$(corner),$(LANE_VTS)) $(SRAM_LIB)' --set SDC_FILE=$(LANE_SDC_FUNC) \
 	  --set SET_RC=$(ASAP7)/setRC.tcl --set SIGNAL_LAYERS=$(LANE_SIGNAL_LAYERS) --set CLOCK_LAYERS=$(LANE_CLOCK_LAYERS) \
 	  --set OUTPUT=$(LANE_ABSTRACT_DIR)/$(LANE)_$(call lane_corner,$(corner)).lib \

@@ -34,63 +34,63 @@ driver = "BUFx2_ASAP7_75t_R"
 name = "tw_rdata*"
 output_ns = [0.0, 0.600]
 driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5
+load_ff = 20
 
 [[timing.port]]
 name = "ctl_*"
-input_ns = [0.0, 0.600]
+input_ns = [0.020, 0.600]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = "tw_*"
-input_ns = [0.0, 0.600]
+input_ns = [0.020, 0.600]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = "rst_n"
-input_ns = [0.0, 0.600]
+input_ns = [0.020, 0.600]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = "xbo_*"
 output_ns = [0.0, 0.700]
-load_ff = 5
+load_ff = 20
 
 [[timing.port]]
 name = "xbi_*"
-input_ns = [0.0, 0.300]
+input_ns = [0.020, 0.600]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = "ld_*"
-input_ns = [0.0, 0.400]
+input_ns = [0.020, 0.600]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = "st_*"
-output_ns = [0.0, 0.400]
-load_ff = 5
+output_ns = [0.0, 0.600]
+load_ff = 20
 
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 0.600]
+input_ns = [0.020, 0.600]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
 output_ns = [0.0, 0.600]
-load_ff = 5
+load_ff = 20
 
 [[timing.port]]
 name = "scan_in*"
 modes = ["shift"]
-input_ns = [0.0, 4.0]
+input_ns = [0.020, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["shift"]
 output_ns = [0.0, 4.0]
-load_ff = 5
+load_ff = 20

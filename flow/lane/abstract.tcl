@@ -34,6 +34,8 @@ foreach net [[ord::get_db_block] getNets] {
 }
 set ::clock_tree_built $routed
 source $model_sdc
+# The top drives each lane clock pin from a buffer beside it, so the view is written at that transition.
+set_input_transition [setting CLOCK_TRANSITION 30] [get_ports vclk]
 set_parasitics
 # extract_parasitics alone leaves every net unannotated in the timer, so the SPEF is read back.
 if {$routed} {
@@ -121,5 +123,6 @@ puts $handle [format "clock_tree vclk %.4f %.4f %.4f %d" [tcl::mathfunc::min {*}
 close $handle
 
 puts [exec python3 [setting FLOW_DIR]/lane/liberty_arcs.py $raw_model [file rootname [setting OUTPUT]].arcs.txt \
-    [setting OUTPUT] --model-sdc $model_sdc]
+    [setting OUTPUT] --model-sdc $model_sdc --max-transition [setting PIN_MAX_TRANSITION 100] \
+    {*}[expr {$routed ? {} : {--placed}}]]
 puts "abstract: [setting OUTPUT] with arcs measured at [setting CORNER], register latency mean [format %.1f $mean] ps"

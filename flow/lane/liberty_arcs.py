@@ -30,12 +30,11 @@ def read_arcs(path):
 
 def port_limits(path):
     text = open(path).read()
-    transition = re.search(r'^set_input_transition\s+(\S+)\s+\[all_inputs -no_clocks\]', text, re.M)
     load = re.search(r'^set_load\s+(\S+)\s+\[all_outputs\]', text, re.M)
-    if not transition or not load:
-        sys.exit(f'{path}: no input transition or output load for all ports')
+    if not load:
+        sys.exit(f'{path}: no output load for all ports')
     constants = set(re.findall(r'^set_case_analysis\s+\S+\s+\[get_ports\s+\{?([^\]\}\s]+)\}?\]', text, re.M))
-    return float(transition.group(1)), float(load.group(1)), constants
+    return float(load.group(1)), constants
 
 
 def closing_brace(text, start):
@@ -72,10 +71,13 @@ def main():
     parser.add_argument('arcs')
     parser.add_argument('output')
     parser.add_argument('--model-sdc', required=True)
+    parser.add_argument('--max-transition', type=float, required=True, help='input transition limit, ps')
+    parser.add_argument('--placed', action='store_true', help='an unrouted lane, whose view may lack arcs')
     args = parser.parse_args()
 
     constraints, outputs, tree = read_arcs(args.arcs)
-    max_transition, max_capacitance, constants = port_limits(args.model_sdc)
+    max_capacitance, constants = port_limits(args.model_sdc)
+    max_transition = args.max_transition
     text = open(args.model).read()
     index = re.search(r'index_1\("([^"]+)"\)', text)
     loads = [float(value) for value in index.group(1).split(',')]
@@ -155,9 +157,10 @@ def main():
         last = end
     pieces.append(text[last:])
 
-    # A port that the mode holds constant has no arc in the model
+    # A port that the mode holds constant has no arc in the model, nor do the scan ports of a lane placed
+    # before its chains are stitched.
     for key in constraints:
-        if key not in used and key[0] not in constants:
+        if key not in used and key[0] not in constants and not args.placed:
             problems.append(f'{key[0]} {key[1]} {key[2]}: measured, but the model has no arc')
     for key in outputs:
         if key not in used:
