@@ -100,8 +100,7 @@ TOP_SCAN_BUFFER = BUFx2_ASAP7_75t_R
 top-stitch: top-place
 	$(TOP_STAGE) --name top_stitch --output $(TOP_DIR)/3_stitch.odb --log $(TOP_DIR)/logs/3_stitch.log \
 	  --inputs flow/top/scan_stitch.tcl flow/scan_stitch.tcl flow/top/regions.tcl $(TOP_COMMON) $(TOP_DIR)/3_place.odb $(TOP_SDC_FUNC) \
-	  --set CROSSBAR_HEIGHT=$(TOP_CROSSBAR_HEIGHT) \
-	  $(TOP_LIBS_SS) $(ASAP7)/setRC.tcl \
+	  $(TOP_LIBS_SS) $(ASAP7)/setRC.tcl --set CROSSBAR_HEIGHT=$(TOP_CROSSBAR_HEIGHT) \
 	  $(TOP_BASE_SETTINGS) --set INPUT=$(TOP_DIR)/3_place.odb \
 	  --set OUTPUT=$(TOP_DIR)/3_stitch.odb --set 'LIB_FILES=$(TOP_LIBS_SS)' --set TOP_SDC=$(TOP_SDC_FUNC) \
 	  --set SET_RC=$(ASAP7)/setRC.tcl --set SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) --set CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) \
