@@ -506,7 +506,11 @@ repair_design -slew_margin [setting SLEW_MARGIN 10] -cap_margin [setting CAP_MAR
 repair_timing -setup -setup_margin [setting SETUP_MARGIN 0] -skip_pin_swap
 repair_timing -hold -hold_margin [setting HOLD_MARGIN 0] -max_buffer_percent [setting HOLD_BUFFER_PERCENT 30]
 # Repair's buffers that landed on a lane or in a channel move to the nearest open area first.
-source [setting FLOW_DIR]/top/regions.tcl
+# The region script runs inside a procedure, so that its variables leave ours alone.
+proc read_regions {} {
+    source [setting FLOW_DIR]/top/regions.tcl
+}
+read_regions
 adopt_new_cells
 move_to_open_areas
 detailed_placement

@@ -188,7 +188,11 @@ set_parasitics
 estimate_parasitics -placement
 repair_design -slew_margin [setting SLEW_MARGIN 10] -cap_margin [setting CAP_MARGIN 10]
 # Repair's buffers that landed on a lane or in a channel move to the nearest open area first.
-source [setting FLOW_DIR]/top/regions.tcl
+# The region script runs inside a procedure, so that its variables leave ours alone.
+proc read_regions {} {
+    source [setting FLOW_DIR]/top/regions.tcl
+}
+read_regions
 adopt_new_cells
 move_to_open_areas
 detailed_placement
