@@ -502,17 +502,21 @@ report_clock_tree cts_pre_repair
 
 # Repair with scan_en free, so that shift paths get hold repair too
 # The gate clones share their enable nets, which placement's repair never saw.
-repair_design -slew_margin [setting SLEW_MARGIN 10] -cap_margin [setting CAP_MARGIN 10]
-repair_timing -setup -setup_margin [setting SETUP_MARGIN 0] -skip_pin_swap
-repair_timing -hold -hold_margin [setting HOLD_MARGIN 0] -max_buffer_percent [setting HOLD_BUFFER_PERCENT 30]
-# Repair's buffers that landed on a lane or in a channel move to the nearest open area first.
 # The region script runs inside a procedure, so that its variables leave ours alone.
 proc read_regions {} {
     source [setting FLOW_DIR]/top/regions.tcl
 }
 read_regions
-adopt_new_cells
-move_to_open_areas
+set cells_before_repair [cell_names]
+repair_design -slew_margin [setting SLEW_MARGIN 10] -cap_margin [setting CAP_MARGIN 10]
+repair_timing -setup -setup_margin [setting SETUP_MARGIN 0] -skip_pin_swap
+repair_timing -hold -hold_margin [setting HOLD_MARGIN 0] -max_buffer_percent [setting HOLD_BUFFER_PERCENT 30]
+# Repair's buffers that landed on a lane or in a channel move to the nearest open area first.
+set added [cells_added_since $cells_before_repair]
+if {[dict size $added] > 0} {
+    adopt_new_cells $added
+    move_to_open_areas $added
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose

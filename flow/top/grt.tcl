@@ -21,18 +21,22 @@ estimate_parasitics -global_routing
 report_corners grt_pre_repair
 
 # Repair on the routed estimate, with scan_en free as in the tree stage
-repair_design -slew_margin [setting SLEW_MARGIN 10] -cap_margin [setting CAP_MARGIN 10]
-repair_timing -setup -setup_margin [setting SETUP_MARGIN 0] -skip_pin_swap
-repair_timing -hold -hold_margin [setting HOLD_MARGIN 0] -max_buffer_percent [setting HOLD_BUFFER_PERCENT 30]
-global_route -start_incremental
-# Repair's buffers that landed on a lane or in a channel move to the nearest open area first.
 # The region script runs inside a procedure, so that its variables leave ours alone.
 proc read_regions {} {
     source [setting FLOW_DIR]/top/regions.tcl
 }
 read_regions
-adopt_new_cells
-move_to_open_areas
+set cells_before_repair [cell_names]
+repair_design -slew_margin [setting SLEW_MARGIN 10] -cap_margin [setting CAP_MARGIN 10]
+repair_timing -setup -setup_margin [setting SETUP_MARGIN 0] -skip_pin_swap
+repair_timing -hold -hold_margin [setting HOLD_MARGIN 0] -max_buffer_percent [setting HOLD_BUFFER_PERCENT 30]
+global_route -start_incremental
+# Repair's buffers that landed on a lane or in a channel move to the nearest open area first.
+set added [cells_added_since $cells_before_repair]
+if {[dict size $added] > 0} {
+    adopt_new_cells $added
+    move_to_open_areas $added
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file [report_file grt_congestion_repair.rpt]
 check_placement -verbose

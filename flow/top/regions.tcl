@@ -148,7 +148,7 @@ proc only_feeds {inst members} {
 
 # Cells added since the regions were made (port and repair buffers) join the group that takes all
 # their loads, level by level up a buffer tree, and the rest join the region they stand in.
-proc adopt_new_cells {} {
+proc adopt_new_cells {{only {}}} {
     set block [ord::get_db_block]
     # A buffer far from its loads' region stays free, or a whole repeater chain would follow it.
     set reach [expr {10 * [$block getDbUnitsPerMicron]}]
@@ -158,6 +158,7 @@ proc adopt_new_cells {} {
         set changed 0
         foreach inst [$block getInsts] {
             if {[$inst getGroup] ne "NULL" || [$inst isFixed] || ![is_logic $inst]} continue
+            if {[dict size $only] > 0 && ![dict exists $only [$inst getName]]} continue
             set groups {}
             set whole 1
             foreach iterm [$inst getITerms] {
@@ -198,6 +199,7 @@ proc adopt_new_cells {} {
     set by_place 0
     foreach inst [$block getInsts] {
         if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
+        if {[dict size $only] > 0 && ![dict exists $only [$inst getName]]} continue
         lassign [$inst getLocation] x y
         # port buffers stand on the pins, outside the core
         set x [expr {min(max($x, [$core xMin]), [$core xMax] - 1)}]
@@ -212,6 +214,25 @@ proc adopt_new_cells {} {
         }
     }
     puts "regions: new cells joined a group, $by_load by their loads and $by_place by their place"
+}
+
+# Names of the cells in the block, and of those added since
+proc cell_names {} {
+    set names [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set names [$inst getName] 1
+    }
+    return $names
+}
+
+proc cells_added_since {names} {
+    set added [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![dict exists $names [$inst getName]]} {
+            dict set added [$inst getName] 1
+        }
+    }
+    return $added
 }
 
 # Repair puts buffers on the Steiner points of long nets, many of them on the lanes, in the
@@ -241,12 +262,13 @@ proc region_boxes {group} {
     return $boxes
 }
 
-proc move_to_open_areas {} {
+proc move_to_open_areas {{only {}}} {
     set block [ord::get_db_block]
     set moved 0
     set far 0
     foreach inst [$block getInsts] {
         if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue
+        if {[dict size $only] > 0 && ![dict exists $only [$inst getName]]} continue
         set group [$inst getGroup]
         if {$group eq "NULL"} {
             set boxes $::top_level_boxes

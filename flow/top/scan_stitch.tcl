@@ -186,15 +186,19 @@ unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports scan_mode]
 set_parasitics
 estimate_parasitics -placement
-repair_design -slew_margin [setting SLEW_MARGIN 10] -cap_margin [setting CAP_MARGIN 10]
-# Repair's buffers that landed on a lane or in a channel move to the nearest open area first.
 # The region script runs inside a procedure, so that its variables leave ours alone.
 proc read_regions {} {
     source [setting FLOW_DIR]/top/regions.tcl
 }
 read_regions
-adopt_new_cells
-move_to_open_areas
+set cells_before_repair [cell_names]
+repair_design -slew_margin [setting SLEW_MARGIN 10] -cap_margin [setting CAP_MARGIN 10]
+# Repair's buffers that landed on a lane or in a channel move to the nearest open area first.
+set added [cells_added_since $cells_before_repair]
+if {[dict size $added] > 0} {
+    adopt_new_cells $added
+    move_to_open_areas $added
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose
