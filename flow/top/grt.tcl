@@ -31,11 +31,10 @@ repair_design -slew_margin [setting SLEW_MARGIN 10] -cap_margin [setting CAP_MAR
 repair_timing -setup -setup_margin [setting SETUP_MARGIN 0] -skip_pin_swap
 repair_timing -hold -hold_margin [setting HOLD_MARGIN 0] -max_buffer_percent [setting HOLD_BUFFER_PERCENT 30]
 global_route -start_incremental
-# Repair's buffers that landed on a lane or in a channel move to the nearest open area first.
+# Repair's buffers that landed on a lane or in a channel move to the nearest open row first.
 set added [cells_added_since $cells_before_repair]
 if {[dict size $added] > 0} {
-    adopt_new_cells $added
-    move_to_open_areas $added
+    move_off_blocked_areas $added
 }
 detailed_placement
 global_route -end_incremental -congestion_report_file [report_file grt_congestion_repair.rpt]

@@ -235,6 +235,52 @@ proc cells_added_since {names} {
     return $added
 }
 
+# After placement, new cells stay in whatever area they stand in, and only those on a lane or in a
+# cell-free channel move to the nearest open row, in a region or outside one.
+proc move_off_blocked_areas {only} {
+    set block [ord::get_db_block]
+    set blocked {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set open $::top_level_boxes
+    foreach region [$block getRegions] {
+        foreach box [$region getBoundaries] {
+            lappend open [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    set moved 0
+    set far 0
+    foreach inst [$block getInsts] {
+        if {![dict exists $only [$inst getName]] || [$inst isFixed]} continue
+        lassign [$inst getLocation] x y
+        set inside 0
+        foreach box $blocked {
+            lassign $box x0 y0 x1 y1
+            if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+                set inside 1
+                break
+            }
+        }
+        if {!$inside} continue
+        set group [$inst getGroup]
+        set boxes [expr {$group eq "NULL" ? $open : [region_boxes $group]}]
+        lassign [nearest_point $x $y $boxes] distance px py
+        $inst setLocation $px $py
+        incr moved
+        set far [expr {max($far, $distance)}]
+    }
+    puts [format "regions: %d new cells moved off lanes and channels, at most %.1f um" $moved \
+        [expr {$far / double([$block getDbUnitsPerMicron])}]]
+}
+
 # Repair puts buffers on the Steiner points of long nets, many of them on the lanes, in the
 # channels or in a foreign region, often further than the legalizer searches. Each such cell
 # moves to the nearest point of an area open to it, and the legalizer takes it from there.

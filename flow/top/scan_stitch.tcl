@@ -193,11 +193,10 @@ proc read_regions {} {
 read_regions
 set cells_before_repair [cell_names]
 repair_design -slew_margin [setting SLEW_MARGIN 10] -cap_margin [setting CAP_MARGIN 10]
-# Repair's buffers that landed on a lane or in a channel move to the nearest open area first.
+# Repair's buffers that landed on a lane or in a channel move to the nearest open row first.
 set added [cells_added_since $cells_before_repair]
 if {[dict size $added] > 0} {
-    adopt_new_cells $added
-    move_to_open_areas $added
+    move_off_blocked_areas $added
 }
 detailed_placement
 optimize_mirroring
