@@ -236,7 +236,7 @@ proc cells_added_since {names} {
 }
 
 # After placement, new cells stay in whatever area they stand in, and only those on a lane or in a
-# cell-free channel move to the nearest open row, in a region or outside one.
+# cell-free channel move to the nearest open row outside the regions, which are fences.
 proc move_off_blocked_areas {only} {
     set block [ord::get_db_block]
     set blocked {}
@@ -249,12 +249,6 @@ proc move_off_blocked_areas {only} {
     foreach blockage [$block getBlockages] {
         set box [$blockage getBBox]
         lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-    set open $::top_level_boxes
-    foreach region [$block getRegions] {
-        foreach box [$region getBoundaries] {
-            lappend open [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        }
     }
     set moved 0
     set far 0
@@ -271,7 +265,7 @@ proc move_off_blocked_areas {only} {
         }
         if {!$inside} continue
         set group [$inst getGroup]
-        set boxes [expr {$group eq "NULL" ? $open : [region_boxes $group]}]
+        set boxes [expr {$group eq "NULL" ? $::top_level_boxes : [region_boxes $group]}]
         lassign [nearest_point $x $y $boxes] distance px py
         $inst setLocation $px $py
         incr moved
