@@ -511,12 +511,13 @@ set cells_before_repair [cell_names]
 repair_design -slew_margin [setting SLEW_MARGIN 10] -cap_margin [setting CAP_MARGIN 10]
 repair_timing -setup -setup_margin [setting SETUP_MARGIN 0] -skip_pin_swap
 repair_timing -hold -hold_margin [setting HOLD_MARGIN 0] -max_buffer_percent [setting HOLD_BUFFER_PERCENT 30]
-# Repair's buffers that landed on a lane or in a channel move to the nearest open row first.
+# Repair's buffers that landed on a lane or in a channel move to the nearest open row outside the
+# regions, and the legalizer may take them up to 108 um from there.
 set added [cells_added_since $cells_before_repair]
 if {[dict size $added] > 0} {
     move_off_blocked_areas $added
 }
-detailed_placement
+detailed_placement -max_displacement {2000 400}
 optimize_mirroring
 check_placement -verbose
 

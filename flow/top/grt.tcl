@@ -31,12 +31,13 @@ repair_design -slew_margin [setting SLEW_MARGIN 10] -cap_margin [setting CAP_MAR
 repair_timing -setup -setup_margin [setting SETUP_MARGIN 0] -skip_pin_swap
 repair_timing -hold -hold_margin [setting HOLD_MARGIN 0] -max_buffer_percent [setting HOLD_BUFFER_PERCENT 30]
 global_route -start_incremental
-# Repair's buffers that landed on a lane or in a channel move to the nearest open row first.
+# Repair's buffers that landed on a lane or in a channel move to the nearest open row outside the
+# regions, and the legalizer may take them up to 108 um from there.
 set added [cells_added_since $cells_before_repair]
 if {[dict size $added] > 0} {
     move_off_blocked_areas $added
 }
-detailed_placement
+detailed_placement -max_displacement {2000 400}
 global_route -end_incremental -congestion_report_file [report_file grt_congestion_repair.rpt]
 check_placement -verbose
 

@@ -193,12 +193,13 @@ proc read_regions {} {
 read_regions
 set cells_before_repair [cell_names]
 repair_design -slew_margin [setting SLEW_MARGIN 10] -cap_margin [setting CAP_MARGIN 10]
-# Repair's buffers that landed on a lane or in a channel move to the nearest open row first.
+# Repair's buffers that landed on a lane or in a channel move to the nearest open row outside the
+# regions, and the legalizer may take them up to 108 um from there.
 set added [cells_added_since $cells_before_repair]
 if {[dict size $added] > 0} {
     move_off_blocked_areas $added
 }
-detailed_placement
+detailed_placement -max_displacement {2000 400}
 optimize_mirroring
 check_placement -verbose
 
