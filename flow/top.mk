@@ -99,8 +99,8 @@ TOP_SCAN_BUFFER = BUFx2_ASAP7_75t_R
 
 top-stitch: top-place
 	$(TOP_STAGE) --name top_stitch --output $(TOP_DIR)/3_stitch.odb --log $(TOP_DIR)/logs/3_stitch.log \
-	  --inputs flow/top/scan_stitch.tcl flow/scan_stitch.tcl flow/top/regions.tcl $(TOP_COMMON) $(TOP_DIR)/3_place.odb $(TOP_SDC_FUNC) \
-	  $(TOP_LIBS_SS) $(ASAP7)/setRC.tcl --set CROSSBAR_HEIGHT=$(TOP_CROSSBAR_HEIGHT) \
+	  --inputs flow/top/scan_stitch.tcl flow/scan_stitch.tcl $(TOP_COMMON) $(TOP_DIR)/3_place.odb $(TOP_SDC_FUNC) \
+	  $(TOP_LIBS_SS) $(ASAP7)/setRC.tcl \
 	  $(TOP_BASE_SETTINGS) --set INPUT=$(TOP_DIR)/3_place.odb \
 	  --set OUTPUT=$(TOP_DIR)/3_stitch.odb --set 'LIB_FILES=$(TOP_LIBS_SS)' --set TOP_SDC=$(TOP_SDC_FUNC) \
 	  --set SET_RC=$(ASAP7)/setRC.tcl --set SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) --set CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) \
@@ -127,8 +127,7 @@ TOP_HOLD_MARGIN ?= 10
 
 top-cts: top-stitch
 	$(TOP_STAGE) --name top_cts --output $(TOP_DIR)/4_cts.odb --log $(TOP_DIR)/logs/4_cts.log \
-	  --inputs flow/top/cts.tcl flow/top/clock_targets.tcl flow/clock_balance.tcl flow/top/regions.tcl $(TOP_CORNER_INPUTS) $(TOP_DIR)/3_stitch.odb \
-	  --set CROSSBAR_HEIGHT=$(TOP_CROSSBAR_HEIGHT) \
+	  --inputs flow/top/cts.tcl flow/top/clock_targets.tcl flow/clock_balance.tcl $(TOP_CORNER_INPUTS) $(TOP_DIR)/3_stitch.odb \
 	  $(TOP_BASE_SETTINGS) $(TOP_CORNER_SETTINGS) --set INPUT=$(TOP_DIR)/3_stitch.odb --set OUTPUT=$(TOP_DIR)/4_cts.odb \
 	  --set LANE_LIB_SS=$(TOP_LANE_LIB_SS) \
 	  --set CTS_ROOT_BUFFER=$(TOP_CTS_ROOT_BUFFER) --set 'CTS_BUFFERS=$(TOP_CTS_BUFFERS)' \
@@ -143,8 +142,7 @@ TOP_ROUTING_ADJUSTMENT ?= 0.25
 
 top-grt: top-cts
 	$(TOP_STAGE) --name top_grt --output $(TOP_DIR)/5_1_grt.odb --log $(TOP_DIR)/logs/5_1_grt.log \
-	  --inputs flow/top/grt.tcl flow/top/lane_tracks.tcl flow/top/regions.tcl $(TOP_CORNER_INPUTS) $(TOP_DIR)/4_cts.odb \
-	  --set CROSSBAR_HEIGHT=$(TOP_CROSSBAR_HEIGHT) \
+	  --inputs flow/top/grt.tcl flow/top/lane_tracks.tcl $(TOP_CORNER_INPUTS) $(TOP_DIR)/4_cts.odb \
 	  $(TOP_BASE_SETTINGS) $(TOP_CORNER_SETTINGS) --set INPUT=$(TOP_DIR)/4_cts.odb --set OUTPUT=$(TOP_DIR)/5_1_grt.odb \
 	  --set ROUTING_ADJUSTMENT=$(TOP_ROUTING_ADJUSTMENT) \
 	  --set SETUP_MARGIN=$(TOP_SETUP_MARGIN) --set HOLD_MARGIN=$(TOP_HOLD_MARGIN) \

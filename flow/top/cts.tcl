@@ -502,21 +502,11 @@ report_clock_tree cts_pre_repair
 
 # Repair with scan_en free, so that shift paths get hold repair too
 # The gate clones share their enable nets, which placement's repair never saw.
-# The region script runs inside a procedure, so that its variables leave ours alone.
-proc read_regions {} {
-    source [setting FLOW_DIR]/top/regions.tcl
-}
-read_regions
-set cells_before_repair [cell_names]
 repair_design -slew_margin [setting SLEW_MARGIN 10] -cap_margin [setting CAP_MARGIN 10]
 repair_timing -setup -setup_margin [setting SETUP_MARGIN 0] -skip_pin_swap
 repair_timing -hold -hold_margin [setting HOLD_MARGIN 0] -max_buffer_percent [setting HOLD_BUFFER_PERCENT 30]
-# Repair's buffers that landed on a lane or in a channel move to the nearest open row outside the
-# regions, and the legalizer may take them up to 108 um from there.
-set added [cells_added_since $cells_before_repair]
-if {[dict size $added] > 0} {
-    move_off_blocked_areas $added
-}
+# A repair buffer that landed on a lane can be far from a free site, so the legalizer may move a cell
+# up to 108 um.
 detailed_placement -max_displacement {2000 400}
 optimize_mirroring
 check_placement -verbose

@@ -17,10 +17,6 @@ proc is_logic {inst} {
 proc add_region {name box prefixes} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
-    # A later stage reads the regions from the database and needs only the procedures and open areas.
-    if {[$block findRegion $name] ne "NULL"} {
-        return
-    }
     set region [odb::dbRegion_create $block $name]
     $region setRegionType INCLUSIVE
     odb::dbBox_create $region {*}$box
@@ -148,7 +144,7 @@ proc only_feeds {inst members} {
 
 # Cells added since the regions were made (port and repair buffers) join the group that takes all
 # their loads, level by level up a buffer tree, and the rest join the region they stand in.
-proc adopt_new_cells {{only {}}} {
+proc adopt_new_cells {} {
     set block [ord::get_db_block]
     # A buffer far from its loads' region stays free, or a whole repeater chain would follow it.
     set reach [expr {10 * [$block getDbUnitsPerMicron]}]
@@ -158,7 +154,6 @@ proc adopt_new_cells {{only {}}} {
         set changed 0
         foreach inst [$block getInsts] {
             if {[$inst getGroup] ne "NULL" || [$inst isFixed] || ![is_logic $inst]} continue
-            if {[dict size $only] > 0 && ![dict exists $only [$inst getName]]} continue
             set groups {}
             set whole 1
             foreach iterm [$inst getITerms] {
@@ -199,7 +194,6 @@ proc adopt_new_cells {{only {}}} {
     set by_place 0
     foreach inst [$block getInsts] {
         if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
-        if {[dict size $only] > 0 && ![dict exists $only [$inst getName]]} continue
         lassign [$inst getLocation] x y
         # port buffers stand on the pins, outside the core
         set x [expr {min(max($x, [$core xMin]), [$core xMax] - 1)}]
@@ -214,65 +208,6 @@ proc adopt_new_cells {{only {}}} {
         }
     }
     puts "regions: new cells joined a group, $by_load by their loads and $by_place by their place"
-}
-
-# Names of the cells in the block, and of those added since
-proc cell_names {} {
-    set names [dict create]
-    foreach inst [[ord::get_db_block] getInsts] {
-        dict set names [$inst getName] 1
-    }
-    return $names
-}
-
-proc cells_added_since {names} {
-    set added [dict create]
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![dict exists $names [$inst getName]]} {
-            dict set added [$inst getName] 1
-        }
-    }
-    return $added
-}
-
-# After placement, new cells stay in whatever area they stand in, and only those on a lane or in a
-# cell-free channel move to the nearest open row outside the regions, which are fences.
-proc move_off_blocked_areas {only} {
-    set block [ord::get_db_block]
-    set blocked {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock]} {
-            set box [$inst getBBox]
-            lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        }
-    }
-    foreach blockage [$block getBlockages] {
-        set box [$blockage getBBox]
-        lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-    set moved 0
-    set far 0
-    foreach inst [$block getInsts] {
-        if {![dict exists $only [$inst getName]] || [$inst isFixed]} continue
-        lassign [$inst getLocation] x y
-        set inside 0
-        foreach box $blocked {
-            lassign $box x0 y0 x1 y1
-            if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
-                set inside 1
-                break
-            }
-        }
-        if {!$inside} continue
-        set group [$inst getGroup]
-        set boxes [expr {$group eq "NULL" ? $::top_level_boxes : [region_boxes $group]}]
-        lassign [nearest_point $x $y $boxes] distance px py
-        $inst setLocation $px $py
-        incr moved
-        set far [expr {max($far, $distance)}]
-    }
-    puts [format "regions: %d new cells moved off lanes and channels, at most %.1f um" $moved \
-        [expr {$far / double([$block getDbUnitsPerMicron])}]]
 }
 
 # Repair puts buffers on the Steiner points of long nets, many of them on the lanes, in the
@@ -302,13 +237,12 @@ proc region_boxes {group} {
     return $boxes
 }
 
-proc move_to_open_areas {{only {}}} {
+proc move_to_open_areas {} {
     set block [ord::get_db_block]
     set moved 0
     set far 0
     foreach inst [$block getInsts] {
         if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue
-        if {[dict size $only] > 0 && ![dict exists $only [$inst getName]]} continue
         set group [$inst getGroup]
         if {$group eq "NULL"} {
             set boxes $::top_level_boxes
