@@ -55,3 +55,34 @@ Trials
    * - x9
      - Strip 13.5 um, no repeaters in the strip, st_ready captures one step late
      - Strip wire demand max 0.57. See below.
+
+Lane closed again
+-----------------
+
+The lane was closed three times on the new budgets. With the 20 fF load behind a BUFx2 port buffer
+its xbo_data outputs missed by 7.0 ps (v6a), so the outputs got a BUFx4. The lane's own slack on
+xbi_data, ld_data and st_data (542, 433 and 349 ps) then moved those budgets to 600 ps (v6c).
+Sign-off of v6c failed electrical on the scan enable (420 ps of slew at SS on 384 SE pins behind a
+BUFx24): hold repair at global route had left a branch slow, so the global-route stage repairs slew
+again after hold repair, 20% inside the limit (v6e). Sign-off's sdc check then asked for a driving
+cell on every input, so the SDC went back to BUFx2 drivers, and the view takes its 30 ps clock
+transition and the 100 ps input limit from flow settings (v7): SS setup +20.9 ps, FF hold +5.7 ps
+(flow's extraction), utilization 54.4% placed and 56.1% routed.
+
+ECO from guides
+---------------
+
+The ECO stage stopped in run 4 with DRT-1231. It now destroys every signal wire after the
+incremental global route and routes from the kept guides. On run 4's routed top (old lane view, three
+threads, 63 minutes) it routed to zero violations::
+
+    eco_before ss: setup WNS -224.7 ps, TNS -41669.5 ps, hold WNS -76.4 ps, TNS -102.0 ps
+    eco ss: setup WNS -38.7 ps, TNS -592.2 ps, hold WNS +13.2 ps, TNS 0.0 ps
+    eco ff: setup WNS +123.8 ps, TNS 0.0 ps, hold WNS +8.7 ps, TNS 0.0 ps
+
+Later stages after placement
+----------------------------
+
+In the later stages repair puts the odd buffer deep on a lane, where the legalizer found no site
+(DPL-0036). Moving such buffers into the regions left hundreds unplaceable, and moving every cell
+outside its area cost over 1 ns (trial p1). The stages now let the legalizer move a cell up to 108 um.

@@ -30,3 +30,8 @@ beside this file.
 | top-route 4, final (TOP_ECO=0) | 796ea3a, SDC of ad503e6, final of cc9a787 | barrow_vpu | GDS (flow's extraction) | -88.4 | -6,360 | -76.4 (SS), -52.4 (FF) | 0 | 0 (router) | | top_signoff.rst |
 | top sign-off 4 (--record) | started at cc9a787 | barrow_vpu | GDS, full sign-off (FAIL: slack, clocks, electrical, levels) | -88.4 | -6,046 | -74.3 (SS), -50.3 (FF) | 0 | 0 | 6,333 | top_signoff.rst |
 | lane sign-off 5 | cc9a787, lane GDS of 487af3c | vpu_lane | full sign-off, PASS | +18.6 | 0 | +6.0 (FF) | 0 | 0 | 3,981 | lane_signoff.rst |
+| lane v6a (budgets 30/100 ps, 20 fF, BUFx2 port buffers) | ba8cf42 | vpu_lane | GDS (flow's extraction) | -7.0 | -7.0 | +4.9 (FF) | 0 | | | top_trials_5.rst |
+| lane v6c (600 ps budgets, BUFx4 output buffers) | ef3d870 | vpu_lane | GDS (flow's extraction) | +12.4 | 0 | +6.3 (FF) | 0 | | | top_trials_5.rst |
+| top trials x1 to x9 | 51dd5a0 to 05a993a | barrow_vpu | placement to global route | see record | | | not finished (x1, x3, x8) | | | top_trials_5.rst |
+| ECO test on run 4's routed top (wires destroyed, guides kept) | 2b6ea38, old lane view | barrow_vpu | ECO route | -224.7 to -38.7 | -41,670 to -592 | -76.4 to +13.2 (SS), -52.4 to +8.7 (FF) | | 0 (router) | | top_trials_5.rst |
+| lane v7 (driving cells back for sign-off) | 66803ac | vpu_lane | GDS (flow's extraction) | +20.9 | 0 | +5.7 (FF) | 0 | | | top_trials_5.rst |
