@@ -32,7 +32,6 @@ TOP_CLOCK_LAYERS ?= M4-M7
 
 # Placement
 TOP_PLACE_DENSITY ?= 0.30
-TOP_CROSSBAR_HEIGHT ?= 240
 TOP_REPAIR_TIMING ?= 1
 
 TOP_OPENROAD = openroad -no_init -exit
@@ -82,7 +81,6 @@ top-place: top-pdn
 	  --set 'LIB_FILES=$(TOP_LIBS_SS)' --set TOP_SDC=$(TOP_SDC_FUNC) \
 	  --set SET_RC=$(ASAP7)/setRC.tcl --set SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) --set CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) \
 	  --set PLACE_DENSITY=$(TOP_PLACE_DENSITY) --set REPAIR_TIMING=$(TOP_REPAIR_TIMING) \
-	  --set CROSSBAR_HEIGHT=$(TOP_CROSSBAR_HEIGHT) \
 	  --set REPORT_DIR=$(TOP_DIR)/reports \
 	  -- $(TOP_OPENROAD) flow/top/place.tcl
 

@@ -574,14 +574,20 @@ module vpu_dispatch (
   // the word. Synthesis ignores the assertion, so these copies are dropped with it.
   logic [7:0][63:0] tw_rdata_before;
   logic [15:2]      host_offset_before;
+  logic             reset_seen = 1'b0;
 
   always_ff @(posedge vclk) begin
     tw_rdata_before <= tw_rdata;
     host_offset_before <= host_offset_q;
   end
 
+  // The synchronizer flops power up random in two-state runs, so rst_n and tw_read_done can both be high
+  // before the pin reset has reached rst_n. The check waits until rst_n has been low once.
   always @(posedge vclk) begin
-    if (rst_n && tw_read_done) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_seen && rst_n && tw_read_done) begin
       assert (tw_rdata === tw_rdata_before && host_offset_q === host_offset_before)
         else $error("tw_rdata or host_offset_q changed one edge before host_resp_rdata_q took the twiddle word");
     end

@@ -1,10 +1,10 @@
-# Placement regions of the top: the west port in the west strip, the crossbar in the middle of the
-# spine, the dispatcher and host port in the north region.
+# Placement regions of the top: the west port in the west strip, each crossbar group beside its
+# destination lane in the spine, the dispatcher and host port in the north region.
 
 # Synthesis is flat, so only registers and clock gates keep their unit's name, with generate
 # indices as escaped brackets. We name members by prefix and then give each group the logic that
-# feeds only its own members. The placer treats every region as a fence, so the spine above and below
-# the crossbar stays outside all regions for the shared logic, the repeaters and the broadcast buffers.
+# feeds only its own members. The placer treats every region as a fence, so the middle of the
+# spine stays outside all regions for the shared logic and the broadcast buffers.
 
 proc is_logic {inst} {
     set master [$inst getMaster]
@@ -14,14 +14,12 @@ proc is_logic {inst} {
     return [expr {![regexp {^(SDF|DFF|ICG|TAPCELL|TIE)} [$master getName]]}]
 }
 
-proc add_region {name boxes prefixes} {
+proc add_region {name box prefixes} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set region [odb::dbRegion_create $block $name]
     $region setRegionType INCLUSIVE
-    foreach box $boxes {
-        odb::dbBox_create $region {*}$box
-    }
+    odb::dbBox_create $region {*}$box
     set group [odb::dbGroup_create $region $name]
     set count 0
     foreach inst [$block getInsts] {
@@ -42,14 +40,10 @@ proc add_region {name boxes prefixes} {
         set master [$inst getMaster]
         set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
     }
-    set box_area 0.0
-    foreach box $boxes {
-        lassign $box x0 y0 x1 y1
-        set box_area [expr {$box_area + double($x1 - $x0) * ($y1 - $y0)}]
-    }
-    set fill [expr {100.0 * $area / $box_area}]
-    puts [format "region %-16s %5d registers %6d logic  %7.1f um2  %5.1f%% of %d boxes, %.1f um2" $name $count \
-        $logic [expr {$area / $dbu / $dbu}] $fill [llength $boxes] [expr {$box_area / $dbu / $dbu}]]
+    lassign $box x0 y0 x1 y1
+    set fill [expr {100.0 * $area / (double($x1 - $x0) * ($y1 - $y0))}]
+    puts [format "region %-16s %5d registers %6d logic  %7.1f um2  %5.1f%% of %s" $name $count $logic \
+        [expr {$area / $dbu / $dbu}] $fill [lmap value $box {format %.3f [expr {$value / double($dbu)}]}]]
 }
 
 # Logic whose every load is a member joins the group, level by level back from its registers.
@@ -281,6 +275,7 @@ foreach inst [$block getInsts] {
 set strip_east [expr {[$lane(0) xMin] - $halo}]
 set spine_west [expr {[$lane(0) xMax] + $halo}]
 set spine_east [expr {[$lane(1) xMin] - $halo}]
+set spine_open [expr {($spine_east - $spine_west) * 3 / 10}]
 set north_south 0
 foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
@@ -294,58 +289,34 @@ if {$north_south == 0} {
 
 # West strip, less a column on its east side for the buffers of nets that cross the west lanes
 set strip_open [expr {40 * [[[lindex [$block getRows] 0] getSite] getWidth]}]
-add_region west_port [list [list [$core xMin] [$core yMin] [expr {$strip_east - $strip_open}] $north_south]] {u_west_port.}
+add_region west_port [list [$core xMin] [$core yMin] [expr {$strip_east - $strip_open}] $north_south] {u_west_port.}
 
-# Crossbar in the middle of the spine
-set ::crossing_boxes {}
-# Every group takes its sixteen samples from all rows, so with the select and output flops in a band
-# at the middle of the spine each of the two stages spans about half of it: up to about 220 um from a
-# source lane's pins, and as far again to the destination lane's pins. Each source bit then runs to one
-# place instead of past every row. The band is 240 um tall and the top is placed at a density of 0.30,
-# because at 90 um and 0.55 the band's fan-in wiring kept the global router in maze routing for over
-# half an hour.
-set crossbar_height [expr {round([setting CROSSBAR_HEIGHT 240.0] * $dbu)}]
-set crossbar_middle [expr {([$lane(2) yMax] + [$lane(4) yMin]) / 2}]
-set crossbar_low [expr {$crossbar_middle - $crossbar_height / 2}]
-set crossbar_high [expr {$crossbar_middle + $crossbar_height / 2}]
-
-# The band leaves the spine free where a row channel crosses it, with a margin on either side, for the
-# channel repeaters of that row: inside the band they were legalized outside it, up to 120 um away.
-set crossing_margin [expr {round([setting CROSSING_MARGIN 6.0] * $dbu)}]
-set crossings {}
-for {set row 0} {$row < 3} {incr row} {
-    set low [expr {[$lane([expr {2 * $row}]) yMax] - $crossing_margin}]
-    set high [expr {[$lane([expr {2 * $row + 2}]) yMin] + $crossing_margin}]
-    if {$high > $crossbar_low && $low < $crossbar_high} {
-        lappend crossings [list [expr {max($low, $crossbar_low)}] [expr {min($high, $crossbar_high)}]]
+# Crossbar groups, each in the part of the spine next to its lane
+set middle [expr {($spine_west + $spine_east) / 2}]
+for {set index 0} {$index < 8} {incr index} {
+    if {$index % 2 == 0} {
+        set box [list $spine_west [$lane($index) yMin] [expr {$middle - $spine_open / 2}] [$lane($index) yMax]]
+    } else {
+        set box [list [expr {$middle + $spine_open / 2}] [$lane($index) yMin] $spine_east [$lane($index) yMax]]
     }
+    add_region crossbar_lane$index $box [list "u_crossbar.g_lane\\\[$index\\\]."]
 }
-set crossbar_boxes {}
-set bottom $crossbar_low
-foreach crossing [lsort -integer -index 0 $crossings] {
-    lassign $crossing low high
-    if {$low > $bottom} {
-        lappend crossbar_boxes [list $spine_west $bottom $spine_east $low]
-    }
-    lappend ::crossing_boxes [list $spine_west $low $spine_east $high]
-    set bottom $high
-}
-if {$bottom < $crossbar_high} {
-    lappend crossbar_boxes [list $spine_west $bottom $spine_east $crossbar_high]
-}
-add_region crossbar $crossbar_boxes [list "u_crossbar."]
 
 # North region, east of the ops pins' buffers and above a band of rows left for the logic that
 # the north region shares with the spine and the strip
 set north_open [expr {16 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
-add_region north [list [list [expr {$strip_east + $halo}] [expr {$north_south + $north_open}] [$core xMax] [$core yMax]]] \
+add_region north [list [expr {$strip_east + $halo}] [expr {$north_south + $north_open}] [$core xMax] [$core yMax]] \
     {u_dispatch. u_ahb. u_cdc. u_vclk_reset_sync. u_hclk_reset_sync.}
 
-# Free areas for cells of no region: the spine below and above the crossbar and where a channel crosses
-# it, the northwest corner beside the ops pins, the east column of the strip and the band in the north
+# Free areas outside every region: the middle of the spine, the spine across the channels, the
+# northwest corner beside the ops pins, the east column of the strip and the band in the north
 set ::top_level_boxes [list \
-    [list $spine_west [$core yMin] $spine_east $crossbar_low] \
-    [list $spine_west $crossbar_high $spine_east $north_south] \
+    [list [expr {$middle - $spine_open / 2}] [$core yMin] [expr {$middle + $spine_open / 2}] $north_south] \
     [list [$core xMin] $north_south [expr {$strip_east + $halo}] [$core yMax]] \
     [list [expr {$strip_east - $strip_open}] [$core yMin] $strip_east $north_south] \
-    [list [$core xMin] $north_south [$core xMax] [expr {$north_south + $north_open}]] {*}$::crossing_boxes]
+    [list [$core xMin] $north_south [$core xMax] [expr {$north_south + $north_open}]]]
+for {set row 0} {$row < 4} {incr row} {
+    set index [expr {2 * $row}]
+    set top [expr {$row < 3 ? [$lane([expr {$index + 2}]) yMin] : $north_south}]
+    lappend ::top_level_boxes [list $spine_west [$lane($index) yMax] $spine_east $top]
+}
