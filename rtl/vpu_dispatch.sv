@@ -574,7 +574,9 @@ module vpu_dispatch (
   // the word. Synthesis ignores the assertion, so these copies are dropped with it.
   logic [7:0][63:0] tw_rdata_before;
   logic [15:2]      host_offset_before;
-  logic             reset_seen = 1'b0;
+  logic             reset_seen;
+
+  initial reset_seen = 1'b0;
 
   always_ff @(posedge vclk) begin
     tw_rdata_before <= tw_rdata;
