@@ -109,7 +109,7 @@ from edge n on. The table follows one op through the unit with ``CMUL_PER_LANE``
    * - 3
      - lanes, spine, west strip
      - The twiddle word is registered beside the macro and BFLY stage 1 runs. The crossbar output
-       flops in the middle of the spine take their samples. The store vector is written into the store queue.
+       flops beside each lane take their samples. The store vector is written into the store queue.
    * - 4
      - lanes, west strip
      - First multiplier stage, BFLY stage 2 and scaling. The xbi_data pin flop takes the permuted
@@ -243,14 +243,14 @@ lanes stand in two columns of four rows. Row r, counted from the south, holds la
 in orientation R0 and lane 2r+1 in the east column in orientation MY, so the west edge beside row r
 carries exactly samples 4r to 4r+3, the samples of that row. A vertical spine between the columns holds
 the crossbar, the op broadcast, the twiddle access bus and the vclk H across the rows. Mirroring turns the inner
-edge of every lane toward the spine. The crossbar stands in one band, 240 um tall, at the middle of the
-spine between rows 1 and 2. Every output group needs all sixteen source samples, so with the select
-and output flops in the middle each source bit runs to one place, at most about 220 um from its lane,
-and each output runs as far again to its lane. With a group beside each destination row, as first
-placed, every source bit ran past all four rows through a chain of repeaters, and the first stage
-carried up to 330 um and four multiplexer levels while the second was short. The band is 240 um tall
-and the top is placed at a density of 0.30, because with a 90 um band at 0.55 the global router did not
-converge on the band's fan-in wiring. A strip along the west edge holds the load registers and the store
+edge of every lane toward the spine. Each crossbar output group stands in the spine beside its
+destination lane. Every group needs all sixteen source samples, so each source bit runs past every
+row, and the first stage carries up to about 330 um and four multiplexer levels while the second is
+short. We tried the groups in one band at the middle of the spine, which would halve the first stage
+and send each source bit to one place, but it does not route in this spine: with the row crossings
+left open and a global-route adjustment of 0.10, global routing left 11,518 overflows, 10,472 of them
+vertical, all in the spine between y 190 and 240 um, where every source and output bit crosses the
+middle (trial runs after run 4, runs/top_trials_5.rst). A strip along the west edge holds the load registers and the store
 queue next to their pins. The north region holds the decode and dispatcher near the ops pins, the
 pattern table, the AHB slave, the crossing and the reset synchronizers.
 
@@ -481,13 +481,13 @@ top level gets the larger share for its wires. The maximum budgets are these.
    * - xbo_data output
      - 700 ps
      - 317 ps
-     - From the lane pin along the spine to the crossbar multiplexers and output flops in the middle
-       of the spine, up to about 220 um, with four multiplexer levels. This is the longest path at
-       the top.
+     - From the lane pin along the spine to the crossbar multiplexers and output flops beside every
+       destination row, up to three rows away, with four multiplexer levels. This is the longest path
+       at the top.
    * - xbi_data input
      - 600 ps
      - 417 ps
-     - From the crossbar output flop in the middle of the spine to the lane pin, up to about 220 um.
+     - From the crossbar output flop beside the lane to its pin, a short wire.
    * - ld_data input, st_data output
      - 600 ps
      - 417 ps

@@ -86,3 +86,19 @@ Later stages after placement
 In the later stages repair puts the odd buffer deep on a lane, where the legalizer found no site
 (DPL-0036). Moving such buffers into the regions left hundreds unplaceable, and moving every cell
 outside its area cost over 1 ns (trial p1). The stages now let the legalizer move a cell up to 108 um.
+
+Crossbar band given up
+----------------------
+
+Run 5 (the main build on lane v7) stayed in the global router's maze routing again. A global route of
+its clock-tree database with the row crossings left open, an adjustment of 0.10 and five congestion
+iterations finished with congestion::
+
+    M3  1692116  648000  38.30%  1 / 6 / 6358
+    M5  1165583  332685  28.54%  0 / 4 / 2556
+    M7   918854  133045  14.48%  0 / 5 / 1560
+    Total 7346815 1937145 26.37%  8 / 18 / 11518
+
+The overflow is vertical (10,472 of 11,518) and lies in the spine between y 190 and 240 um, across the
+middle cut that every source and output bit of a central crossbar must cross. The crossbar groups went
+back beside their destination rows, as in run 4.
