@@ -15,16 +15,18 @@ north region, clock buffers (orange), and the cell-free row channels (beige). Ri
 register bank red, twiddle unit blue, butterfly green, SRAM read registers purple, the two SRAMs grey.
 Only flops keep their unit's name after synthesis, so the other cells are drawn black.
 
-The design is **not signed off**. Both levels are routed, streamed and run through the whole
-sign-off. The lane partition passes: `signoff run signoff/vpu_lane.toml` gave **SIGNOFF PASS
-vpu_lane** at commit 487af3c (28 checks passed, six not applicable), and again at cc9a787 on the same
-GDS with this session's testbench and top RTL, which its bench runs (its figures within 2% of the
-recorded ones). The top level is routed with no
-router violations on the clock tree and pin plan of this session (every register balanced to one
-latency, vclk and the load and store handshakes in the middle of the west edge), but it misses setup
-at SS by up to 88.4 ps, hold on the scan inputs, the clock-pin slew limit behind the upsized clock
-gates, and the slew limit on the plain channel wires from the lanes to the west strip. Every miss of its sign-off run is listed in `signoff/pending` with
-its figure. RTL freeze is declared (see below).
+The design is **not signed off**, and the top level of this repository's flow has not yet been
+routed. The lane is closed on its new budgets (lane v7, commit 66803ac, SS setup +20.9 ps and FF hold
++5.7 ps in the flow's extraction, 54.4% placed and 56.1% routed); its sign-off at e94a6e0 passed 27
+checks and failed only gatesim, on a testbench assertion that fired at power-up before reset (fixed
+in ebf5a8c, rerun below). The top was changed in place (clock target from the lane's measured
+latency, a buffer at each lane clock pin, 20-register gate slices, channel repeaters, a wider strip,
+head registers for st_data, the twiddle read-back over two cycles, an ECO stage that routes from the
+kept guides), but its only full run on the corrected lane view (run 5) tried the crossbar in the
+middle of the spine, which does not route; it is running again with the groups beside their rows.
+After its clock tree st_ready missed setup by 84.5 ps at SS, the only failing path. The figures of
+the previous routed top (run 4) stay in the table below where no newer run has replaced them, marked
+run 4; `signoff/pending` lists what is open.
 
 ## Targets and results
 
@@ -58,68 +60,60 @@ Figures come from the runs named in the last column; `runs/README.md` lists ever
 
 ## What is closed and what is open
 
-Closed: the specification (doc/plan.rst, doc/interface.rst) and its review table
-(doc/design_review.rst, with the reviews of this session's clock and store-queue changes), the
-reference model with its static FFT schedule, the RTL of both levels, the self-checking testbench (ten
-runs, all passing on the frozen RTL), and the lane partition through routing, GDS, its abstract and a
-whole sign-off run (SIGNOFF PASS vpu_lane).
+Closed: the specification (doc/plan.rst, doc/interface.rst) with its review table
+(doc/design_review.rst, including the review of this session's closure changes), the reference model,
+the RTL of both levels with the two changes after the freeze (twiddle read-back over two cycles with
+its testbench assertion, store head registers), the testbench, and the lane partition through
+routing, GDS and its abstract.
 
-RTL freeze is declared at commit ec1caf7. The die outline of the final floorplan is 259.650 x
-467.370 um (121,352.6 um², height to width 1.8000) for the top and 99.144 x 99.360 um for the lane
-(doc/plan.rst, section RTL freeze). An RTL change now needs a reason from a report, a review or a
-failing test.
+Done in this session, with the run that shows it:
 
-Run on the routed top (build/barrow_vpu_v4, see runs/top_signoff.rst), all from this session:
+* The lane's Liberty view was written with every net unannotated, so it left about 170 ps of clock
+  and wire out of every clock-to-output arc; that was the cause of the 215 ps that flat timing found
+  between the lane and the top. The view now reads its SPEF back, its arcs agree within 0.1 ps with
+  arcs measured from the clock port, and it carries the lane's register latency at the 30 ps clock
+  transition of the budget (SS mean 282.9 ps on lane v7) and the pin limits of the budget
+  (runs/top_trials_5.rst).
+* Lane budgets: 600 ps for xbi_data, ld_data and st_data, 20 ps minimum input delay, 20 fF loads with
+  BUFx4 output buffers, 100 ps input transition and 30 ps at vclk carried by the view
+  (doc/plan.rst, Lane port budgets; signoff/vpu_lane.toml).
+* Lane utilization: the 54% target is measured at placement, and the floorplan check measures both
+  stages (lane v7: 54.4% placed, 56.1% routed, 2 points of growth allowed).
+* Top clock: a buffer at each lane clock pin, the common target from the lane's measured latency
+  (640.6 ps at SS in run 5), gates cloned to 20 registers within 30 um as ICGx8DC, st_ready's
+  captures clocked one step late within the port skew.
+* Top channel wires: a repeater in the spine for every east-lane load and store bit and the west
+  lanes' store bits near the spine, kept from repair until it has run; the strip widened to 13.5 um.
+* The ECO stage routes from the kept guides after destroying every signal wire, and make runs it by
+  default. On run 4's routed top it took setup from -224.7 to -38.7 ps and hold from -76.4 to
+  +13.2 ps (SS) with zero router violations.
+* The scan inputs' hold is repaired in the flow (the SDC keeps their hold check).
+* Hand-off: the lane budget table and the region clock latencies in flat timing, the written pin order
+  (doc/pin_order.rst, generated and compared with the layout), plain SDC with the sign-off helper
+  resolved and read back in OpenSTA, a manifest, and rewritten integration notes (doc/integration.rst).
+* CI runs its steps side by side: 16.7 minutes from a fresh clone of 992f709 with an empty HOME on a
+  loaded machine.
 
-* `signoff run signoff/barrow_vpu.toml -D top_dir=build/barrow_vpu_v4 --record` in full, both
-  modes, power and IR on the workload: SIGNOFF FAIL, 25 checks passed (DRC, LVS, routing, equiv,
-  rtl, gatesim, crossings, power, IR and the rest), failed slack, clocks, electrical and levels. Each
-  failed item is listed in `signoff/pending` with its figure, so the next run should print OPEN. The
-  levels item failed only because the lane's rerun ended while the run was going; `--only levels`
-  then passed.
-* Flat timing across both levels with extracted parasitics, SS and FF, func and shift
-  (`make flat-timing`): it fails, worst setup -258.9 ps and worst hold -74.3 ps at SS (build/flat).
-* The scan shift simulation through all 21 chains of the final netlists, with a capture across the
-  mode change: SCAN PASS, 30,260 scan flops, the top's vclk chains 1,447 to 1,448 long and the hclk
-  chain 133.
-* The floorplan checks of both levels on the final layouts (outline, channels, utilization, pins,
-  routing layers, SLVT share): both pass, SLVT 0% at both levels.
-* The hand-off views of both levels from this run (`make handoff HANDOFF_STAGES=
-  TOP_DIR=build/barrow_vpu_v4`): GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner
-  (sign-off's) and the SDC of both modes.
-* CI (`.ci/run`, with an empty HOME, from a fresh clone of ad503e6): passed in 42 minutes on a loaded
-  machine. CI now runs coverage at both levels.
+Open:
 
-Also run and passing: the four-state reset simulation and the latency measurement (load 3 cycles,
-permute 7) on the frozen RTL; mutants at both levels (top 29 of 30 and 18 of 20 in control logic,
-lane 28 of 30 and 20 of 20); coverage at the top 100% of lines and 98.6% of branches.
-
-Open, with the figures of that run:
-
-* Top setup at SS, -88.4 ps over 189 endpoints, worst on the lanes' xbo_data into the crossbar. At
-  global route the worst were st_ready into the read pointers of the southern slices (-50.5 ps).
-* Top hold on scan_in[16], -74.3 ps at SS: the scan inputs' hold was hidden from repair by a false
-  path until after global route, and the ECO stage that would repair it stopped with DRT-1231
-  (a pin without access point) on the routed database. `make` therefore runs the final stage on the
-  routed database unless TOP_ECO=1.
-* Top slew and capacitance on the plain channel wires between the lanes and the west strip (2,582
-  pins over 0.32 ns at SS, worst 1.03 ns). The plan keeps these wires unbuffered across a cell-free
-  channel; up to about 250 um from an east lane that does not meet the limit.
-* Flat timing: the lanes' registers are clocked about 215 ps after the north region's, because the
-  lane abstract gives a fixed insertion delay whatever the slew at its clock pin.
-* Top clock-pin slew at TT, 116.2 ps against 60 ps on 4,072 of 5,936 pins: the upsized clock gates
-  drive up to 40 registers each with no buffer below them.
-* The lane's abstract is optimistic on slow input slews: on the previous top, a control input at
-  1.87 ns of slew read +88.8 ps through the abstract and -93.9 ps in flat timing. Flat timing is the
-  reference for paths between the levels.
-* The hand-off SDC files source sign-off's port-budget helper (/opt/signoff/sdc.tcl), so they cannot
-  be read on a machine without the sign-off tool.
-* Lane utilization 56.3% routed against the plan's 54%.
-* Three top-level and two lane-level mutants survive; each changes no output that the specification
-  defines, by the arguments in doc/verification.rst, which no formal tool has checked.
-* The SDC sets no slew limit on clock paths, so no script of our own reads clock-tree slews; sign-off's
-  clocks and electrical checks read them against Liberty's limits and the kit's 60 ps at TT, which is
-  how the gate slews above were found.
+* The top is not routed on the corrected lane view (run 5 is running). Its sign-off, flat timing, the
+  scan simulation on its final netlist and the hand-off views from it have not run.
+* st_ready setup: -84.5 ps at SS after run 5's clock tree, into the head, pointer and occupancy flops
+  at the far end of the strip. The broadcast crosses up to 230 um of strip and 560 loads after a
+  510 ps input delay. Attempts so far: buffer chains along the strip (run 4), rib buffers under them
+  and the head registers' select coded for a plain flop (this session), and a late clock step within
+  the port skew (this session). The design review suggests two head registers a slice with a select
+  flop, so that st_ready reaches 16 flops; not built.
+* Crossbar first stage: with the groups beside their rows each source bit still runs past every row.
+  The central band that would halve it does not route in this spine (runs/top_trials_5.rst).
+* Lane sign-off on ebf5a8c (the assertion fix) is running; until it ends the lane's last full result is
+  27 of 28 checks passed.
+* Lane placement does not repeat exactly between runs at 8 threads (four runs of one commit gave WNS
+  from +1.6 to +9.2 ps); not traced.
+* Mutants: the survivors' proofs and tests are in progress (tests/formal/), and the twiddle read change
+  added two lane survivors (host_read2 reset inverted), which the assertion would catch but the mutant
+  runs do not run.
+* A bench case that holds st_ready low through six queued stores is not written (review finding).
 
 ## Using the repository
 
