@@ -98,8 +98,7 @@ NOP transfers of edges f+2 (missing) and r+6 (extra).
 
 With the three flops the ten runs pass and cover 539 of 539 lines and 208 of 211 branches. The
 branches left are the load-count update above and the scan_mode arms of both synchronizer outputs. The
-top-level mutant draw catches 29 of 30 and 18 of 20 in control logic, and its three survivors are the
-first three rows of the table below.
+top-level mutant draw caught 29 of 30 and 18 of 20 in control logic on that RTL.
 
 Coverage and mutants
 --------------------
@@ -108,32 +107,90 @@ Coverage and mutants are signoff's checks. On the RTL of commit 7be4c36 the ten 
 lines and branches. The two points left uncovered are a branch of the load-count update and the
 scan_mode arm of the reset synchronizer's bypass, which only the shift mode uses.
 
-After the tests added for them, three mutants of the top-level draw and two of the lane-level draw
-survive. Each changes no output that the specification defines, by the arguments below. None of these
-arguments was checked by a formal tool.
+On the RTL with the store head register and the two-cycle twiddle read-back, the ten runs cover 548
+of 548 lines and 214 of 217 branches. The top-level draw catches 28 of 30, and 17 of 20 in control
+logic. The lane-level draw catches 28 of 30, with one more proved equivalent by sign-off, and 20 of
+20. Five mutants of the top-level draw and two of the lane-level draw survive. The last two rows of
+the table below appeared with the two-cycle read-back, which takes tw_rdata one edge later than
+before. No test can catch any of them, because each changes no output that the specification
+defines. We settled each one with a proof in SBY (``make mutant-proofs``, sources in
+``tests/formal/``), and the draw itself is left as sign-off makes it. Every proof finished, and the
+last two rest on one assumption that is not proved, so those two stay open. Each has a control run
+on a bad input, where the mutant or its cause would show, which must fail and does, and each
+top-level proof has a cover run, which shows that the condition of its property still arises under
+its assumptions.
 
 .. list-table::
    :header-rows: 1
-   :widths: 35 65
+   :widths: 22 50 28
 
    * - Survivor
-     - Why no port shows it
-   * - lane store-valid pin flop stuck at 1
-     - The lane then reloads its st_data register every cycle. Only the store queue reads it, at edge
-       t+3 of a store, when both versions hold the same register value. A difference would need a
-       vclk reset of about four cycles, well below the 32-cycle minimum.
-   * - dispatch field enable stuck at 1
-     - The dispatch fields then also load while ops_valid is low. They are used only in the cycle
-       after a transfer, when ops_valid was 1 in both versions.
-   * - hclk response register loaded every cycle
-     - It differs only after a read that a vclk reset aborts between the vclk side's answer and the
-       synchronized acknowledge. That read ends in ERROR, and ahb_hrdata is undefined for it.
-   * - lane load-valid flop without reset
-     - Its input comes from a dispatcher flop that is cleared by the top reset and stays 0 through
-       every edge at which the lane is in reset.
-   * - operand bit inverted on the hold path
-     - The operand register is read only at the edge after it is loaded, so the inverted values reach
-       only bubbles, which are never written.
+     - How it is settled
+     - Control run
+   * - lane store-valid pin flop stuck at 1 (u_lane4.pipe1_st_valid)
+     - The mutant reloads the lane's st_data in every cycle. The west port takes st_data only at an
+       edge with st_capture high, and the proof shows that every lane's pipe1_st_valid was then high
+       one cycle earlier, so the design has just loaded st_data from the same register. Proved by
+       k-induction (depth 16, yices) on barrow_vpu, with vrst_n low for at least 32 cycles at
+       power-up and at every later reset. It also holds with a minimum of 3 cycles. Since the store
+       head register, the mutant also moves st_data while st_valid is low, where st_data is
+       undefined.
+     - The same proof with a minimum reset of 2 cycles: fails at step 9 (with 1 cycle, at step 8).
+   * - dispatch field enable stuck at 1 (u_dispatch.ctl_vd0_q)
+     - The proof models the mutant's ctl_vd0 register beside the design's. The lanes use vd0 only as
+       the address of register write port A, five edges later. At every such write in every lane,
+       pipe5_vd0 equals the mutant's register of five edges before. Proved by k-induction (depth 16,
+       yices) on barrow_vpu, for any inputs and resets.
+     - A dispatch register that repeats its last op while no op is offered: fails at step 6.
+   * - hclk response register loaded every cycle (u_cdc.taken_rdata)
+     - The mutant's register equals the design's after every take. The proof shows that the AHB
+       slave loads ahb_hrdata from the crossing either at the hclk edge after a take, or for an
+       access that it answers with ERROR. Proved by k-induction (depth 16, yices) on barrow_vpu with
+       the vclk side cut off at the crossing (ack, the reset state and the response bundle are free),
+       so it holds for any vclk behaviour. The mutant only changes the read data of an access
+       aborted by a vclk reset, which the specification leaves undefined, and ahb_hrdata then holds
+       that value until the next read.
+     - A crossing that answers an aborted access with OKAY: fails at step 1.
+   * - lane load-valid flop without reset (load_valid)
+     - The mutant differs only when a lane samples ctl_ld_valid high at an edge at which its own
+       reset is applied. The proof shows that this never happens from the fourth edge on, from any
+       start state, for any inputs and resets of any length. Proved by k-induction (depth 16, yices)
+       on barrow_vpu.
+     - A load count that survives the vclk reset: fails at step 3.
+   * - operand bit inverted on the hold path (operand0[35])
+     - The proof replaces the held value of operand0 bit 35 with an unknown in every cycle and shows,
+       with the x-propagation of yosys, that no lane output, register bank word and SRAM access is
+       ever unknown, from any known start state and for any known inputs and SRAM data. Neither
+       the held value nor its inverse can then reach a port, so the mutant is equivalent to the
+       lane. Proved by k-induction (depth 6, yices) on vpu_lane.
+     - The same bit unknown when the register loads: fails at step 5.
+   * - lane host read flop set by the reset (u_lane3.host_read2)
+     - The mutant makes the lane load tw_rdata once as it leaves reset. The proof models the
+       mutant's host_read2, host_read3 and tw_rdata beside the lane's, and shows that at every edge
+       at which the dispatcher takes a twiddle word from lane 3 the two agree. Proved by k-induction
+       (depth 16, yices) on barrow_vpu with vclk resets of 32 cycles and the hclk side cut off at the
+       crossing, under an assumption that is not proved: the crossing hands the dispatcher no
+       request while the lanes are in reset. The hclk side starts no request until the end of the
+       vclk reset has passed its synchronizer, so a request arrives long after edge r+5, but a proof
+       needs both clocks. **Open** until then.
+     - The one-cycle read-back (TW_READ_LATENCY of 5): fails at step 44.
+   * - lane host read flop inverted (u_lane6.host_read2)
+     - The mutant loads tw_rdata in every cycle except at edge a+4, so the word of a read arrives at
+       a+5. The dispatcher takes it at a+6 since the two-cycle read-back, when both versions agree.
+       Settled by the same proof as the row above, under the same assumption. **Open** until then.
+     - As the row above. This is the mutant that the one-cycle read-back shows.
+
+All proofs hold scan_en and scan_mode at 0 and give the twiddle SRAMs a model that returns free
+read data. The top-level proofs keep only the cone of their properties and check that it is clocked
+by one clock, so that a step of the prover is one cycle of that clock. The RTL's own assertion in
+``vpu_dispatch`` is left out of them. The host read proof also proves that the dispatcher has at
+most one twiddle read in flight, which its induction needs.
+
+Two things are worth knowing before changing these proofs. The lane proof must not run setundef
+before xprop, because setundef replaces the unknown with a free value, and the proof then passes
+without checking anything. Its control run caught this once. A first version compared the lane with
+a copy of the mutant, which z3 and yices could not take past step 8 of the base case in 10 minutes,
+because the two copies hold different bubbles in the twiddle multipliers.
 
 Own checks
 ----------
@@ -142,7 +199,9 @@ Besides signoff's checks, the project runs a scan shift simulation through every
 simulation in Icarus in which no control output may be unknown after reset, a latency measurement in
 the farthest lane, flat timing across both levels (``flow/flat/``), and the floorplan checks of both
 levels (``flow/check_floorplan.py``, ``flow/check_floorplan_top.py``) with the CI gate on the placed
-lane (``flow/placed_check.tcl``). Each of them was seen to fail once on a deliberately bad input.
+lane (``flow/placed_check.tcl``), and the proofs about the surviving mutants above. Each of them was
+seen to fail once on a deliberately bad input, and the mutant proofs repeat their control runs every
+time.
 
 The scan simulation (``tests/scan/``) builds the final netlists with the kit's cell models in
 Verilator, shifts a seeded pattern through every chain for twice the longest chain, lowers scan_en for

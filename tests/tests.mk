@@ -27,9 +27,9 @@ scan_newer = $(shell test -f $(1) -a $(1) -nt $(2) && echo $(1) || echo $(2))
 SCAN_FINAL_LANE = $(call scan_newer,$(SCAN_SIGNOFF_DIR)/vpu_lane/layout/final.v,$(LANE_DIR)/6_final.v)
 SCAN_FINAL_TOP = $(call scan_newer,$(SCAN_SIGNOFF_DIR)/barrow_vpu/layout/final.v,$(TOP_DIR)/6_final.v)
 
-.PHONY: tests scan-sim scan-sim-lane scan-sim-top scan-sim-final xprop-sim latency-sim
+.PHONY: tests scan-sim scan-sim-lane scan-sim-top scan-sim-final xprop-sim latency-sim mutant-proofs
 
-tests: xprop-sim latency-sim scan-sim
+tests: xprop-sim latency-sim scan-sim mutant-proofs
 
 scan-sim: scan-sim-lane scan-sim-top
 
@@ -67,3 +67,30 @@ xprop-sim:
 
 latency-sim:
 	tests/rtl_bench.sh tests/latency/latency_tb.sv latency_tb LATENCY $(TESTS_DIR)/latency
+
+# Proofs that the surviving mutants change no defined output. Each proof has a control task on a
+# bad input, which must fail, and each top-level proof a cover task, which must reach its cover.
+# sby exits non-zero when a task ends other than expected, which includes an undecided proof and
+# a time-out. sby runs in tests/formal, and the .sby files read the variants from FORMAL_DIR by a
+# path relative to it. Each task gets its own sby run, because runs with more tasks than jobs
+# stalled after their first tasks.
+FORMAL_DIR = build/tests/formal
+FORMAL_VARIANTS = lane_operand_unknown lane_operand_unknown_load dispatch_count_kept dispatch_op_repeated \
+  dispatch_read_latency_5 cdc_abort_okay
+FORMAL_LANE_TASKS = proof control
+FORMAL_TOP_TASKS = load_valid load_valid_control load_valid_cover store_valid store_valid_control store_valid_cover \
+  vd0_enable vd0_enable_control vd0_enable_cover hclk_response hclk_response_control hclk_response_cover \
+  host_read host_read_control host_read_cover
+
+mutant-proofs:
+	rm -rf $(FORMAL_DIR)
+	mkdir -p $(FORMAL_DIR)/variants
+	for variant in $(FORMAL_VARIANTS); do \
+	  $(TESTS_PYTHON) tests/formal/variant.py $$variant $(FORMAL_DIR)/variants/$$variant.sv || exit 1; \
+	done
+	cd tests/formal && for task in $(FORMAL_LANE_TASKS); do \
+	  sby -f --prefix $(abspath $(FORMAL_DIR))/lane_operand lane_operand.sby $$task || exit 1; \
+	done
+	cd tests/formal && for task in $(FORMAL_TOP_TASKS); do \
+	  sby -f --prefix $(abspath $(FORMAL_DIR))/top_survivors top_survivors.sby $$task || exit 1; \
+	done

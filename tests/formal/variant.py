@@ -1,0 +1,69 @@
+#!/usr/bin/env python3
+"""Copy of one RTL file with one edit: a surviving mutant, or a bad input that a proof must reject."""
+
+import argparse
+import pathlib
+import sys
+
+# name: (source, old text, new text)
+VARIANTS = {
+    # Survivor of the lane draw, operand0 bit 35 inverted while the register holds, generalized
+    # to an unknown in every cycle that it holds
+    "lane_operand_unknown": (
+        "rtl/vpu_lane.sv",
+        "      operand0 <= r0_data;\n    end\n",
+        "      operand0 <= r0_data;\n    end\n    else begin\n      operand0[35] <= 1'bx;\n    end\n",
+    ),
+    # Bad input: the same bit unknown when the register loads, which every BFLY shows
+    "lane_operand_unknown_load": (
+        "rtl/vpu_lane.sv",
+        "      operand0 <= r0_data;\n",
+        "      operand0 <= {r0_data[63:36], 1'bx, r0_data[34:0]};\n",
+    ),
+    # Bad input: the load count survives a vclk reset, so loads reach lanes still in reset
+    "dispatch_count_kept": (
+        "rtl/vpu_dispatch.sv",
+        "      load_count_q <= '0;\n",
+        "",
+    ),
+    # Bad input: the dispatch register repeats its last op while no op is offered
+    "dispatch_op_repeated": (
+        "rtl/vpu_dispatch.sv",
+        "      ctl_op_q <= (op_transfer && op_is_compute) ? opcode[2:0] : OP_NOP;\n",
+        "      ctl_op_q <= op_transfer ? (op_is_compute ? opcode[2:0] : OP_NOP) : ctl_op_q;\n",
+    ),
+    # Bad input: the twiddle read-back of one cycle that the dispatcher had before
+    "dispatch_read_latency_5": (
+        "rtl/vpu_dispatch.sv",
+        "  localparam int TW_READ_LATENCY = 6;\n",
+        "  localparam int TW_READ_LATENCY = 5;\n",
+    ),
+    # Bad input: an access aborted by a vclk reset is answered OKAY
+    "cdc_abort_okay": (
+        "rtl/vpu_cdc.sv",
+        "  assign ahb_resp_error = taken_error || aborted;\n",
+        "  assign ahb_resp_error = taken_error;\n",
+    ),
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("name", choices=sorted(VARIANTS))
+    parser.add_argument("output", type=pathlib.Path)
+    args = parser.parse_args()
+
+    source, old, new = VARIANTS[args.name]
+    text = pathlib.Path(source).read_text()
+
+    # The edit must land exactly once, so that a changed source stops the proof instead of weakening it
+    if text.count(old) != 1:
+        sys.exit(f"variant {args.name}: the text to replace occurs {text.count(old)} times in {source}")
+    text = text.replace(old, new)
+
+    args.output.parent.mkdir(parents=True, exist_ok=True)
+    args.output.write_text(f"// Written by tests/formal/variant.py {args.name} from {source}\n" + text)
+
+
+if __name__ == "__main__":
+    main()
