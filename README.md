@@ -17,9 +17,9 @@ Only flops keep their unit's name after synthesis, so the other cells are drawn 
 
 The design is **not signed off**, and the top level of this repository's flow has not yet been
 routed. The lane is closed on its new budgets (lane v7, commit 66803ac, SS setup +20.9 ps and FF hold
-+5.7 ps in the flow's extraction, 54.4% placed and 56.1% routed); its sign-off at e94a6e0 passed 27
-checks and failed only gatesim, on a testbench assertion that fired at power-up before reset (fixed
-in ebf5a8c, rerun below). The top was changed in place (clock target from the lane's measured
++5.7 ps in the flow's extraction, 54.4% placed and 56.1% routed) and signed off:
+`signoff run signoff/vpu_lane.toml` gave **SIGNOFF PASS vpu_lane** at ebf5a8c (28 checks, setup
++20.9 ps, hold +5.7 ps, power 6.20 mW; not recorded with --record). The top was changed in place (clock target from the lane's measured
 latency, a buffer at each lane clock pin, 20-register gate slices, channel repeaters, a wider strip,
 head registers for st_data, the twiddle read-back over two cycles, an ECO stage that routes from the
 kept guides), but its only full run on the corrected lane view (run 5) tried the crossbar in the
@@ -39,11 +39,11 @@ Figures come from the runs named in the last column; `runs/README.md` lists ever
 | Lane size | about 28,000 cells | 28,782 synthesized, 28,009 placed (no taps) | lane-synth, lane-place, 0d4b62c |
 | Top size | about 18,000 cells | 31,064 synthesized (circular store queue, three-flop reset synchronizers) | top-synth, 12198b1 and ec1caf7 |
 | Cells placed, both levels | about 242,000 | 227,710 logic cells (sign-off's count, taps and fill aside) | signoff barrow_vpu, run 4 |
-| Lane utilization | 54% | 54.3% placed, 56.3% routed (hold buffers) | lane-place 0d4b62c, signoff full run 2 |
+| Lane utilization | 54% at placement | 54.4% placed, 56.1% routed | lane v7, 66803ac (floorplan check) |
 | Lane setup at SS, placed | within 51 ps of 1,017.25 ps | WNS +5.4 ps (ideal clock, 5% OCV, 30 ps uncertainty) | lane-place, 0d4b62c |
-| Lane setup at SS, routed | 0 ps | +18.6 ps (extracted, propagated clock) | signoff vpu_lane, full run 2, e28fe99; the same in the PASS run at 487af3c |
-| Lane hold at SS and FF | 0 ps | +30.3 ps (SS), +6.0 ps (FF) | signoff vpu_lane, full run 2 |
-| Lane DRC, LVS, routing | clean | 0 violations, pass | signoff vpu_lane, full run 2 |
+| Lane setup at SS, routed | 0 ps | +20.9 ps (extracted, propagated clock) | lane sign-off 6, ebf5a8c (SIGNOFF PASS) |
+| Lane hold at SS and FF | 0 ps | +5.7 ps (worst, FF) | lane sign-off 6, ebf5a8c |
+| Lane DRC, LVS, routing | clean | 0 violations, pass | lane sign-off 6, ebf5a8c |
 | Lane clock-pin slew at TT | 60 ps | 34.8 ps | signoff vpu_lane, full run 2 |
 | Top setup at SS, placed | within 51 ps | WNS -17.9 ps (ideal clock; -208.9 without the buffer chains) | top-place 4, 796ea3a |
 | Top setup and hold, routed | 0 ps | SS setup -88.4 ps, SS hold -76.4 ps, FF hold -52.4 ps (flow's extraction, func) | top-final 4 (flow of cc9a787, SDC of ad503e6) |
@@ -106,13 +106,11 @@ Open:
   flop, so that st_ready reaches 16 flops; not built.
 * Crossbar first stage: with the groups beside their rows each source bit still runs past every row.
   The central band that would halve it does not route in this spine (runs/top_trials_5.rst).
-* Lane sign-off on ebf5a8c (the assertion fix) is running; until it ends the lane's last full result is
-  27 of 28 checks passed.
 * Lane placement does not repeat exactly between runs at 8 threads (four runs of one commit gave WNS
   from +1.6 to +9.2 ps); not traced.
-* Mutants: the survivors' proofs and tests are in progress (tests/formal/), and the twiddle read change
-  added two lane survivors (host_read2 reset inverted), which the assertion would catch but the mutant
-  runs do not run.
+* Mutants: the five earlier survivors are proved by SBY (make mutant-proofs, with a bad-input run
+  for each); the two that the twiddle read change added (lane host_read2 set by reset, inverted) are
+  proved only under an assumption on the crossing's reset timing, which is not itself proved.
 * A bench case that holds st_ready low through six queued stores is not written (review finding).
 
 ## Using the repository
@@ -126,7 +124,7 @@ platform at `$FLOW_HOME/platforms/asap7`.
 | `make ci` | The test command (about 20 minutes, its steps side by side): model self-test and case check, lint in Yosys and Verilator, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the lane flow through placement with its floorplan check and the gate on unconstrained endpoints, unmatched constraints, macros and supplies, the top placed on the placed lane's abstract with its floorplan check, and `signoff run --early` on both placed databases |
 | `make` | Every result from the committed files: both levels through GDS and the lane's abstract. The top's ECO stage runs with `TOP_ECO=1` |
 | `make handoff` | The hand-off views of both levels in build/handoff: GDS, LEF, Liberty at SS, TT and FF (one corner a session), netlist, SPEF and SDC |
-| `make tests` | The project's own checks on the RTL and stand-in netlists: scan shift, four-state reset, latency |
+| `make tests` | The project's own checks on the RTL and stand-in netlists: scan shift, four-state reset, latency, and the SBY proofs of the surviving mutants (`make mutant-proofs`, about 14 minutes) |
 | `make flat-timing` | Flat timing of both final netlists with extracted parasitics, SS and FF, func and shift |
 | `make signoff` | The whole sign-off of both levels, then the four-state and latency simulations, the scan simulation and flat timing on the final netlists, and the floorplan checks on the final layouts (hours) |
 | `make cases` | Regenerates tests/cases from the reference model |

@@ -35,3 +35,4 @@ beside this file.
 | top trials x1 to x9 | 51dd5a0 to 05a993a | barrow_vpu | placement to global route | see record | | | not finished (x1, x3, x8) | | | top_trials_5.rst |
 | ECO test on run 4's routed top (wires destroyed, guides kept) | 2b6ea38, old lane view | barrow_vpu | ECO route | -224.7 to -38.7 | -41,670 to -592 | -76.4 to +13.2 (SS), -52.4 to +8.7 (FF) | | 0 (router) | | top_trials_5.rst |
 | lane v7 (driving cells back for sign-off) | 66803ac | vpu_lane | GDS (flow's extraction) | +20.9 | 0 | +5.7 (FF) | 0 | | | top_trials_5.rst |
+| lane sign-off 6 | ebf5a8c, lane v7 GDS | vpu_lane | full sign-off, PASS (28 checks) | +20.9 | 0 | +5.7 (FF) | 0 | 0 | 3,963 | top_trials_5.rst |
