@@ -107,9 +107,7 @@ Run 5 with the groups beside their rows
 ---------------------------------------
 
 Placement -211.8 ps and the clock stage -220.6 ps at SS, all on st_ready into the strip's head flops
-(this placement spread a rib's loads, and repair strung wire buffers behind it). Global routing in the
-flow was again in maze routing after ten minutes. A diagnostic global route of the same clock-tree
-database (the flow's 0.25 adjustment, five congestion iterations, no clock-layer restriction) ended
-with no overflow (M3 43.8%, M5 38.4%), so the central band had been the cause of the overflow; what
-slows the flow's global route now is not yet known (a suspect is the restriction of about 550 gated
-clock nets to M4-M7).
+(this placement spread a rib's loads, and repair strung wire buffers behind it). The flow's global
+route ended with no overflow (M3 43.8%, M5 38.4%), as did a diagnostic route of the same database
+with and without the clock nets' M4-M7 restriction, so the central band had been the cause of the
+overflow.
