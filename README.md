@@ -22,9 +22,12 @@ routed. The lane is closed on its new budgets (lane v7, commit 66803ac, SS setup
 +20.9 ps, hold +5.7 ps, power 6.20 mW; not recorded with --record). The top was changed in place (clock target from the lane's measured
 latency, a buffer at each lane clock pin, 20-register gate slices, channel repeaters, a wider strip,
 head registers for st_data, the twiddle read-back over two cycles, an ECO stage that routes from the
-kept guides), but its only full run on the corrected lane view (run 5) tried the crossbar in the
-middle of the spine, which does not route; it is running again with the groups beside their rows.
-After its clock tree st_ready missed setup by 84.5 ps at SS, the only failing path. The figures of
+kept guides). Its run on the corrected lane view (run 5) first tried the crossbar in the middle of the
+spine, which does not route; with the groups beside their rows again it reached global route with no
+overflow, and at SS setup -134.1 ps (st_ready into the strip's head flops, and the dispatcher's store
+capture enable into the entry gates at the south end of the strip, -132.4 ps), hold -1.4 ps, with 285
+slew violations left on long strip nets (flow's estimate at global route, ebf5a8c). Detailed routing
+and the ECO were running when this was written. The figures of
 the previous routed top (run 4) stay in the table below where no newer run has replaced them, marked
 run 4; `signoff/pending` lists what is open.
 
@@ -98,12 +101,15 @@ Open:
 
 * The top is not routed on the corrected lane view (run 5 is running). Its sign-off, flat timing, the
   scan simulation on its final netlist and the hand-off views from it have not run.
-* st_ready setup: -84.5 ps at SS after run 5's clock tree, into the head, pointer and occupancy flops
-  at the far end of the strip. The broadcast crosses up to 230 um of strip and 560 loads after a
+* st_ready setup: -134.1 ps at SS at run 5's global route (-73 to -220 ps after the tree in the runs
+  of this session, depending on placement), into the head, pointer and occupancy flops at the far end
+  of the strip. The broadcast crosses up to 230 um of strip and 560 loads after a
   510 ps input delay. Attempts so far: buffer chains along the strip (run 4), rib buffers under them
   and the head registers' select coded for a plain flop (this session), and a late clock step within
   the port skew (this session). The design review suggests two head registers a slice with a select
   flop, so that st_ready reaches 16 flops; not built.
+* The dispatcher's store capture enable reaches the entry clock gates at the south end of the strip,
+  about 460 um away, in one cycle and against the gate's lead: -132.4 ps at run 5's global route.
 * Crossbar first stage: with the groups beside their rows each source bit still runs past every row.
   The central band that would halve it does not route in this spine (runs/top_trials_5.rst).
 * Lane placement does not repeat exactly between runs at 8 threads (four runs of one commit gave WNS
