@@ -111,3 +111,19 @@ Placement -211.8 ps and the clock stage -220.6 ps at SS, all on st_ready into th
 route ended with no overflow (M3 43.8%, M5 38.4%), as did a diagnostic route of the same database
 with and without the clock nets' M4-M7 restriction, so the central band had been the cause of the
 overflow.
+
+Run 5 routed
+------------
+
+Detailed routing ended with no violations, and the ECO (417 cells added or resized, every signal wire
+rerouted from the guides) with none either. The flow's final report on its extraction::
+
+    eco_before ss: setup WNS -199.6 ps, TNS -38557.3 ps, hold WNS +7.9 ps
+    eco_before ff: setup WNS -9.1 ps, TNS -78.9 ps, hold WNS -4.4 ps
+    final ss: setup WNS -199.2 ps, TNS -29365.3 ps, hold WNS +9.5 ps, TNS 0.0 ps
+    final ff: setup WNS -8.3 ps, TNS -65.4 ps, hold WNS +8.3 ps, TNS 0.0 ps
+
+The worst paths at SS are st_ready into the strip (-216.0 ps) and the dispatcher's ctl_vd1 broadcast
+into the lanes (-198.7 ps), where one INVx5 drives the eight lane pins through about 727 ps of wire
+with no repeater: repair left that net unbuffered, and the ECO repairs by sizing only. Hold is met at
+both corners, the scan inputs' included.

@@ -36,3 +36,7 @@ beside this file.
 | ECO test on run 4's routed top (wires destroyed, guides kept) | 2b6ea38, old lane view | barrow_vpu | ECO route | -224.7 to -38.7 | -41,670 to -592 | -76.4 to +13.2 (SS), -52.4 to +8.7 (FF) | | 0 (router) | | top_trials_5.rst |
 | lane v7 (driving cells back for sign-off) | 66803ac | vpu_lane | GDS (flow's extraction) | +20.9 | 0 | +5.7 (FF) | 0 | | | top_trials_5.rst |
 | lane sign-off 6 | ebf5a8c, lane v7 GDS | vpu_lane | full sign-off, PASS (28 checks) | +20.9 | 0 | +5.7 (FF) | 0 | 0 | 3,963 | top_trials_5.rst |
+| top run 5 place (groups beside their rows) | e94a6e0 to ebf5a8c | barrow_vpu | placement | -211.8 | -57,472 | | | | | top_trials_5.rst |
+| top run 5 cts | ebf5a8c | barrow_vpu | clock tree | -220.6 | -63,392 | +10.5 (SS), +8.7 (FF) | | | | top_trials_5.rst |
+| top run 5 grt | ebf5a8c | barrow_vpu | global route | -134.1 | -26,701 | -1.4 (SS), -0.3 (FF) | 0 | | | top_trials_5.rst |
+| top run 5 route, ECO, final | ebf5a8c | barrow_vpu | GDS (flow's extraction) | -199.2 | -29,365 | +9.5 (SS), +8.3 (FF) | 0 | 0 (router) | | top_trials_5.rst |
