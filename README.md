@@ -9,11 +9,11 @@ west-edge load and store registers and the AHB-Lite slave on hclk.
 
 <img src="runs/top_final.png" width="150" alt="Routed top level"> <img src="runs/lane_place.png" width="270" alt="Placed lane">
 
-Left, the routed top (run 4): eight lanes (grey), the west strip (red), the crossbar groups beside each
-lane in the spine (blue), the dispatcher (green) and the AHB slave with its crossing (purple) in the
-north region, clock buffers (orange), and the cell-free row channels (beige). Right, one placed lane:
-register bank red, twiddle unit blue, butterfly green, SRAM read registers purple, the two SRAMs grey.
-Only flops keep their unit's name after synthesis, so the other cells are drawn black.
+Left, the routed top (run 5, ebf5a8c): eight lanes (grey), the west strip (red), the crossbar groups
+beside each lane in the spine (blue and black), the dispatcher (green) and the AHB slave with its
+crossing (purple) in the north region, clock buffers (orange), and the cell-free row channels (beige).
+Right, one placed lane: register bank red, twiddle unit blue, butterfly green, SRAM read registers
+purple, the two SRAMs grey. Only flops keep their unit's name after synthesis, so the other cells are drawn black.
 
 The design is **not signed off**, and the top level of this repository's flow has not yet been
 routed. The lane is closed on its new budgets (lane v7, commit 66803ac, SS setup +20.9 ps and FF hold
@@ -26,8 +26,10 @@ kept guides). Its run on the corrected lane view (run 5) first tried the crossba
 spine, which does not route; with the groups beside their rows again it reached global route with no
 overflow, and at SS setup -134.1 ps (st_ready into the strip's head flops, and the dispatcher's store
 capture enable into the entry gates at the south end of the strip, -132.4 ps), hold -1.4 ps, with 285
-slew violations left on long strip nets (flow's estimate at global route, ebf5a8c). Detailed routing
-and the ECO were running when this was written. The figures of
+slew violations left on long strip nets (flow's estimate at global route, ebf5a8c). It was then routed
+with no violations and through the ECO: final SS setup -199.2 ps (st_ready -216.0 ps, and an
+unbuffered ctl_vd1 broadcast into the lanes -198.7 ps), FF setup -8.3 ps, hold met at SS (+9.5 ps) and
+FF (+8.3 ps), in the flow's extraction (runs/top_trials_5.rst). The figures of
 the previous routed top (run 4) stay in the table below where no newer run has replaced them, marked
 run 4; `signoff/pending` lists what is open.
 
@@ -49,7 +51,7 @@ Figures come from the runs named in the last column; `runs/README.md` lists ever
 | Lane DRC, LVS, routing | clean | 0 violations, pass | lane sign-off 6, ebf5a8c |
 | Lane clock-pin slew at TT | 60 ps | 34.8 ps | signoff vpu_lane, full run 2 |
 | Top setup at SS, placed | within 51 ps | WNS -17.9 ps (ideal clock; -208.9 without the buffer chains) | top-place 4, 796ea3a |
-| Top setup and hold, routed | 0 ps | SS setup -88.4 ps, SS hold -76.4 ps, FF hold -52.4 ps (flow's extraction, func) | top-final 4 (flow of cc9a787, SDC of ad503e6) |
+| Top setup and hold, routed | 0 ps | SS setup -199.2 ps, FF setup -8.3 ps, hold +9.5 ps (SS) and +8.3 ps (FF) (flow's extraction, func) | top run 5 final, ebf5a8c |
 | Outline | 1.8:1, long west edge | 259.650 x 467.370 um, 1.8000 | top-floorplan, check_floorplan_top PASS |
 | Channels between lanes | 12 um at most | 11.88 um, cell-free | top-floorplan |
 | SLVT | 25% of cells at most | 0% at both levels (no SLVT library is loaded) | lane-synth, top-synth |
@@ -99,8 +101,9 @@ Done in this session, with the run that shows it:
 
 Open:
 
-* The top is not routed on the corrected lane view (run 5 is running). Its sign-off, flat timing, the
-  scan simulation on its final netlist and the hand-off views from it have not run.
+* Run 5's whole sign-off, the scan simulation on its final netlist and the hand-off views from it have
+  not run; flat timing and a partial sign-off were started at the end of the session (see below if
+  they finished).
 * st_ready setup: -134.1 ps at SS at run 5's global route (-73 to -220 ps after the tree in the runs
   of this session, depending on placement), into the head, pointer and occupancy flops at the far end
   of the strip. The broadcast crosses up to 230 um of strip and 560 loads after a
