@@ -15,12 +15,11 @@ crossing (purple) in the north region, clock buffers (orange), and the cell-free
 Right, one placed lane: register bank red, twiddle unit blue, butterfly green, SRAM read registers
 purple, the two SRAMs grey. Only flops keep their unit's name after synthesis, so the other cells are drawn black.
 
-The design is **not signed off**, and the top level of this repository's flow has not yet been
-routed. The lane is closed on its new budgets (lane v7, commit 66803ac, SS setup +20.9 ps and FF hold
+The design is **not signed off**: the lane is, the top is not. The lane is closed on its new budgets (lane v7, commit 66803ac, SS setup +20.9 ps and FF hold
 +5.7 ps in the flow's extraction, 54.4% placed and 56.1% routed) and signed off:
 `signoff run signoff/vpu_lane.toml` gave **SIGNOFF PASS vpu_lane** at ebf5a8c (28 checks, setup
-+20.9 ps, hold +5.7 ps, power 6.20 mW; not recorded with --record). The top was changed in place (clock target from the lane's measured
-latency, a buffer at each lane clock pin, 20-register gate slices, channel repeaters, a wider strip,
++20.9 ps, hold +5.7 ps, power 6.20 mW; not recorded with --record). The top was changed in place
+(clock target from the lane's measured latency, a buffer at each lane clock pin, 20-register gate slices, channel repeaters, a wider strip,
 head registers for st_data, the twiddle read-back over two cycles, an ECO stage that routes from the
 kept guides). Its run on the corrected lane view (run 5) first tried the crossbar in the middle of the
 spine, which does not route; with the groups beside their rows again it reached global route with no
