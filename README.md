@@ -100,9 +100,23 @@ Done in this session, with the run that shows it:
 
 Open:
 
-* Run 5's whole sign-off, the scan simulation on its final netlist and the hand-off views from it have
-  not run; flat timing and a partial sign-off were started at the end of the session (see below if
-  they finished).
+* Run 5 (ebf5a8c) was run through part of sign-off at the end of the session:
+  `signoff run signoff/barrow_vpu.toml --only lock,parasitics,corners,slack,clocks,electrical,routing,size`
+  (build/signoff/barrow_vpu_5): lock, size, parasitics, corners and routing pass; slack fails (setup
+  -196.5 ps at SS, -81.5 ps at TT, -10.1 ps at FF, shift -108.0 ps at SS; output setup -11.6 ps on
+  one store output; hold met in every mode and corner, worst +8.3 ps at FF); clocks fail (clock-pin
+  slew 100.8 ps at TT on 15 of 5,937 pins, down from 4,072 pins in run 4; port skew 54.0 ps against
+  50.9 ps on 48 head flops, which the late step for st_ready pushed over); electrical is open with
+  327 slew and 30 load pins over. Each miss is in `signoff/pending` with its cause. Not run on run 5:
+  DRC, LVS, power, IR, the function checks on its netlist, the scan simulation and the hand-off views.
+* Flat timing of run 5 with the signed-off lane (make flat-timing, build/flat5): func SS setup
+  -196.5 ps, the same path and figure as the top's sign-off; func FF -10.1 ps; shift SS -108.0 ps;
+  hold met (+6.0 ps worst). Register latency at SS: mean 613.1 ps, region means 599.8 ps (crossbar)
+  to 625.0 ps (lane 7), so the 215 ps between lanes and top of run 4 is gone. The lane budget table
+  fails 57 rows at func SS: ctl_ inputs arrive up to 899 ps against 600 ps, xbo_data up to 833 ps
+  against 700 ps, tw_ inputs 736 ps against 600 ps. Its input-slew column compares against the slew
+  of the lane SDC's BUFx2 driving cell (about 12 ps), not the 100 ps limit of the lane's view, so
+  those slew rows overstate the misses; that is a fault of the table, not yet fixed.
 * st_ready setup: -134.1 ps at SS at run 5's global route (-73 to -220 ps after the tree in the runs
   of this session, depending on placement), into the head, pointer and occupancy flops at the far end
   of the strip. The broadcast crosses up to 230 um of strip and 560 loads after a
