@@ -40,3 +40,5 @@ beside this file.
 | top run 5 cts | ebf5a8c | barrow_vpu | clock tree | -220.6 | -63,392 | +10.5 (SS), +8.7 (FF) | | | | top_trials_5.rst |
 | top run 5 grt | ebf5a8c | barrow_vpu | global route | -134.1 | -26,701 | -1.4 (SS), -0.3 (FF) | 0 | | | top_trials_5.rst |
 | top run 5 route, ECO, final | ebf5a8c | barrow_vpu | GDS (flow's extraction) | -199.2 | -29,365 | +9.5 (SS), +8.3 (FF) | 0 | 0 (router) | | top_trials_5.rst |
+| top sign-off 5, partial (lock, parasitics, corners, slack, clocks, electrical, routing, size) | ebf5a8c | barrow_vpu | GDS, partial sign-off (FAIL: slack, clocks; electrical open) | -196.5 | -28,280 | +14.4 (SS), +8.3 (FF) | 0 | not run | | top_trials_5.rst |
+| flat timing 5 | ebf5a8c, lane sign-off 6 | both | final netlists, SS and FF, func and shift | -196.5 | -28,835 | +14.4 (SS), +6.0 (FF) | | | | flat_timing_excerpt.txt |
