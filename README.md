@@ -108,7 +108,10 @@ Open:
   slew 100.8 ps at TT on 15 of 5,937 pins, down from 4,072 pins in run 4; port skew 54.0 ps against
   50.9 ps on 48 head flops, which the late step for st_ready pushed over); electrical is open with
   327 slew and 30 load pins over. Each miss is in `signoff/pending` with its cause. Not run on run 5:
-  DRC, LVS, power, IR, the function checks on its netlist, the scan simulation and the hand-off views.
+  DRC, LVS, power, IR, the function checks on its netlist and the hand-off views. The scan
+  simulation on run 5's final netlists (make scan-sim-final) was started and stopped by a 20-minute
+  time-out while building, after listing all 21 chains (top vclk chains 1,448 flops, hclk chain 133);
+  it gave no result, which counts as not passed.
 * Flat timing of run 5 with the signed-off lane (make flat-timing, build/flat5): func SS setup
   -196.5 ps, the same path and figure as the top's sign-off; func FF -10.1 ps; shift SS -108.0 ps;
   hold met (+6.0 ps worst). Register latency at SS: mean 613.1 ps, region means 599.8 ps (crossbar)
