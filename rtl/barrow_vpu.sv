@@ -95,7 +95,7 @@ module barrow_vpu (
   // Dispatcher links
   logic        perm_valid;
   logic [63:0] perm_sel;
-  logic        st_capture;
+  logic        st_stage;
   logic        st_credit_return;
   logic        host_req_valid;
   logic        host_req_write;
@@ -129,7 +129,7 @@ module barrow_vpu (
     .ctl_st_vs        (ctl_st_vs),
     .perm_valid       (perm_valid),
     .perm_sel         (perm_sel),
-    .st_capture       (st_capture),
+    .st_stage         (st_stage),
     .st_credit_return (st_credit_return),
     .tw_wr_en         (tw_wr_en),
     .tw_rd_en         (tw_rd_en),
@@ -165,7 +165,7 @@ module barrow_vpu (
     .ld_data          (ld_data),
     .lane_ld_data     (lane_ld_data),
     .lane_st_data     (lane_st_data),
-    .st_capture       (st_capture),
+    .st_stage         (st_stage),
     .st_valid         (st_valid),
     .st_data          (st_data),
     .st_ready         (st_ready),

@@ -31,7 +31,7 @@ module vpu_dispatch (
   output logic                 perm_valid,
   output logic [63:0]          perm_sel,
 
-  output logic                 st_capture,
+  output logic                 st_stage,
   input  logic                 st_credit_return,
 
   output logic [7:0]           tw_wr_en,
@@ -156,22 +156,21 @@ module vpu_dispatch (
   assign ctl_st_vs = ctl_st_vs_q;
 
   // Store capture pipeline
-  // The lane loads st_data at t+2, so the enable is high in the cycle before t+3.
+  // The lane loads st_data at t+2, so the west port's capture enable is high in the cycle before
+  // t+3. The port registers this stage into its capture enable, a copy in each slice beside the
+  // slice's entry gates, so that no enable crosses the top in the cycle that it is used.
   logic store_stage_q;
-  logic st_capture_q;
 
   always_ff @(posedge vclk) begin
     if (!rst_n) begin
       store_stage_q <= 1'b0;
-      st_capture_q <= 1'b0;
     end
     else begin
       store_stage_q <= ctl_st_valid_q;
-      st_capture_q <= store_stage_q;
     end
   end
 
-  assign st_capture = st_capture_q;
+  assign st_stage = store_stage_q;
 
   // Load-destination queue
   logic [3:0] load_queue_q [LOAD_QUEUE_DEPTH];

@@ -1,9 +1,10 @@
 // Load registers and store queue along the west edge, one slice per sample slot.
 // Load data is held at its transfer edge and drives the lanes' ld_data pins. Each slice
-// keeps the oldest store in a head register that drives st_data, and the stores behind it
-// in a five-entry circular buffer filled under the dispatcher's capture enable. When a
-// store leaves, the head takes the next entry, or the incoming store if none waits, and
-// st_ready reaches only the slice's read pointer and head, never a clock-gate enable.
+// keeps the stores in a five-entry circular buffer, filled under a capture enable that the
+// slice registers itself from the dispatcher's store stage, and drives st_data from one of
+// two head registers. The head register that does not drive the port is loaded in every
+// cycle with the store that would follow a pop, so that st_ready reaches only the slice's
+// select flop, occupancy copy and read pointer, never a head register or a clock-gate enable.
 module vpu_west_port (
   input  logic             vclk,
   input  logic             rst_n,
@@ -14,7 +15,7 @@ module vpu_west_port (
   output logic [7:0][63:0] lane_ld_data,
 
   input  logic [7:0][63:0] lane_st_data,
-  input  logic             st_capture,
+  input  logic             st_stage,
   output logic             st_valid,
   output logic [511:0]     st_data,
   input  logic             st_ready,
@@ -25,26 +26,27 @@ module vpu_west_port (
   localparam int ENTRIES = 5;
 
   // Queue state at the port
-  logic       push;
+  // This copy drives st_valid and the credit return; each slice keeps its own copy of the
+  // capture enable and the occupancy below, equal to these in every cycle.
+  logic       capture_q;
   logic [2:0] count_q;
   logic       pop;
   logic [2:0] count_next;
   logic       valid_q;
-  logic       backlog;
   logic       credit_return_q;
 
-  assign push = rst_n & st_capture;
   assign pop = valid_q & st_ready;
-  assign count_next = count_q + {2'b00, push} - {2'b00, pop};
-  assign backlog = count_q > 3'd1;
+  assign count_next = count_q + {2'b00, capture_q} - {2'b00, pop};
 
   always_ff @(posedge vclk) begin
     if (!rst_n) begin
+      capture_q <= 1'b0;
       count_q <= '0;
       valid_q <= 1'b0;
       credit_return_q <= 1'b0;
     end
     else begin
+      capture_q <= st_stage;
       count_q <= count_next;
       valid_q <= count_next != 3'd0;
       credit_return_q <= pop;
@@ -62,9 +64,10 @@ module vpu_west_port (
     logic [ENTRIES-1:0][31:0] entry_data;
     logic [2:0]               read_q;
     logic [2:0]               write_q;
-    logic                     slot_pop;
     logic [31:0]              next_data;
-    logic [31:0]              head_q;
+    logic [31:0]              refill;
+    logic [31:0]              head_a_q;
+    logic [31:0]              head_b_q;
 
     assign store_in = lane_st_data[slot/2][32*(slot%2) +: 32];
 
@@ -81,23 +84,38 @@ module vpu_west_port (
 
     assign lane_ld_data[slot/2][32*(slot%2) +: 32] = load_q;
 
-    // Pointers of this slice
-    // Every slice holds equal copies, kept apart so that each stays next to its own entries.
-    // Every store is written at write_q, the head's own included, and read_q points at the
+    // Queue state of this slice
+    // Every slice holds equal copies, kept apart so that each stays next to its own entries and
+    // heads. Every store is written at write_q, the heads' own included, and read_q points at the
     // entry behind the head, so both pointers step by one for each store in and out.
-    assign slot_pop = valid_q & st_ready;
+    logic       slot_capture_q;
+    logic [2:0] slot_count_q;
+    logic       slot_valid;
+    logic       slot_backlog;
+    logic       slot_pop;
+    logic       select_q;
+
+    assign slot_valid = slot_count_q != 3'd0;
+    assign slot_backlog = slot_count_q > 3'd1;
+    assign slot_pop = slot_valid & st_ready;
 
     (* keep *)
     always_ff @(posedge vclk) begin
       if (!rst_n) begin
+        slot_capture_q <= 1'b0;
+        slot_count_q <= '0;
+        select_q <= 1'b0;
         read_q <= 3'd1;
         write_q <= '0;
       end
       else begin
+        slot_capture_q <= st_stage;
+        slot_count_q <= slot_count_q + {2'b00, slot_capture_q} - {2'b00, slot_pop};
+        select_q <= select_q ^ slot_pop;
         if (slot_pop) begin
           read_q <= (read_q == 3'(ENTRIES - 1)) ? 3'd0 : read_q + 3'd1;
         end
-        if (push) begin
+        if (slot_capture_q) begin
           write_q <= (write_q == 3'(ENTRIES - 1)) ? 3'd0 : write_q + 3'd1;
         end
       end
@@ -109,7 +127,7 @@ module vpu_west_port (
 
       vpu_clock_gate u_entry_gate (
         .clk       (vclk),
-        .enable    (push && write_q == 3'(entry)),
+        .enable    (slot_capture_q && write_q == 3'(entry)),
         .test_en   (scan_en),
         .gated_clk (entry_clk)
       );
@@ -131,20 +149,32 @@ module vpu_west_port (
       end
     end
 
-    // Head of the slice
-    // The head has a reset, although st_data is undefined after one, because synthesis then
-    // keeps its load as a multiplexer on a plain flop. Without it the load would become a
-    // clock gate, and st_ready must reach no gate enable.
+    // The store that heads the slice after a pop at this edge: the entry behind the head, or the
+    // incoming store if none waits. With the slice empty it is the incoming store, which then
+    // heads the slice at once.
+    assign refill = slot_backlog ? next_data : store_in;
+
+    // Heads of the slice
+    // select_q names the head that drives st_data. The other head is loaded with refill at every
+    // edge, so that a pop only flips select_q; with the slice empty both are loaded. The heads
+    // have a reset, although st_data is undefined after one, so that synthesis keeps their load
+    // as a multiplexer on a plain flop and no clock gate is inferred in the port's data path.
     always_ff @(posedge vclk) begin
       if (!rst_n) begin
-        head_q <= '0;
+        head_a_q <= '0;
+        head_b_q <= '0;
       end
-      else if (slot_pop || !valid_q) begin
-        head_q <= backlog ? next_data : store_in;
+      else begin
+        if (select_q || !slot_valid) begin
+          head_a_q <= refill;
+        end
+        if (!select_q || !slot_valid) begin
+          head_b_q <= refill;
+        end
       end
     end
 
-    assign st_data[32*slot +: 32] = head_q;
+    assign st_data[32*slot +: 32] = select_q ? head_b_q : head_a_q;
   end
 
 endmodule

@@ -136,7 +136,8 @@ module top_survivors #(
 `ifdef STORE_VALID
   // Lane store-valid pin flop stuck at 1.
   // The mutant reloads st_data in every cycle. The west port reads st_data only at an edge with
-  // st_capture high, and the design has then loaded it at the edge before, from the same register.
+  // its capture enable high (capture_q, of which each slice keeps an equal copy), and the design
+  // has then loaded it at the edge before, from the same register.
   // This needs vrst_n low for RESET_CYCLES cycles, at power-up as well as later.
   logic [7:0] st_valid_before;
 
@@ -149,10 +150,10 @@ module top_survivors #(
 
   // Captures before the power-up reset acts go into a queue that the reset empties
   always_comb begin
-    if (cycle >= 6'd4 && u_vpu.st_capture) begin
+    if (cycle >= 6'd4 && u_vpu.u_west_port.capture_q) begin
       assert (st_valid_before == 8'hff);
     end
-    cover (cycle >= 6'd33 && u_vpu.st_capture);
+    cover (cycle >= 6'd33 && u_vpu.u_west_port.capture_q);
   end
 `endif
 
