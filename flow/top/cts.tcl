@@ -150,6 +150,20 @@ foreach inst $gates {
         }
     }
     if {[llength $slices] <= 2} {
+        # An uncloned gate also moves to the middle of its registers: placement leaves it beside its
+        # enable logic, and an hclk gate of the AHB slave drove its 16 registers over 87 um of wire
+        # from there (100.8 ps clock-pin slew at TT, top run 5).
+        set sinks [lindex $slices 1]
+        if {[llength $sinks]} {
+            set sum_x 0.0
+            set sum_y 0.0
+            foreach iterm $sinks {
+                lassign [[$iterm getInst] getLocation] x y
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+            }
+            $inst setLocation [expr {round($sum_x / [llength $sinks])}] [expr {round($sum_y / [llength $sinks])}]
+        }
         continue
     }
     # the gate keeps the first slice, and a clone takes each other one
@@ -462,34 +476,6 @@ foreach name $top_nets {
 puts [format "clock target at SS: %.1f ps" $target]
 balance_to_target [$block findNet hclk] $delay_buffer $step $passes "" clock_delay_hclk $report
 
-# Useful skew for the st_ready captures
-# st_ready arrives 510 ps after the edge and must reach the head, pointer and occupancy flops along the
-# whole strip in the same cycle. Those flops are clocked one delay step after the target, which the port
-# skew allows (5% of the period), because their own outputs to the pins and to the queue have time to spare.
-set late_captures 0
-set late_nets [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    foreach pattern [setting LATE_CAPTURES {u_west_port.*head_q* u_west_port.*read_q* u_west_port.count_q* u_west_port.valid_q*}] {
-        if {[string match $pattern $name]} {
-            set clock [$inst findITerm CLK]
-            if {$clock ne "NULL" && [$clock getNet] ne "NULL"} {
-                dict lappend late_nets [[$clock getNet] getName] [iterm_name $clock]
-            }
-            break
-        }
-    }
-}
-dict for {net pins} $late_nets {
-    regsub -all {[^A-Za-z0-9]+} $net _ label
-    set driver [[[$block findNet $net] getFirstOutput] getInst]
-    lassign [$driver getLocation] x y
-    insert_buffer -buffer_cell $delay_buffer -load_pins $pins -location [list [expr {$x / double($dbu)}] \
-        [expr {$y / double($dbu)}]] -buffer_name clock_late_$label -net_name clock_late_${label}_net
-    incr late_captures [llength $pins]
-}
-estimate_parasitics -placement
-puts "clock: $late_captures st_ready captures on [dict size $late_nets] leaf nets clocked one step late"
 detailed_placement
 
 # Timing with the built tree: port budgets now count from the propagated mean arrival.

@@ -26,6 +26,9 @@ foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
+# Transition and load limits against the extracted wires: the placement estimate missed long channel
+# wires into the strip (run 5 kept 327 slew misses to the end).
+repair_design -slew_margin [setting ECO_SLEW_MARGIN 5] -cap_margin [setting ECO_CAP_MARGIN 5]
 # Setup by sizing alone: rebuffering needs a global route of every net, which the routed database lacks
 # (RSZ-0074).
 repair_timing -setup -setup_margin [setting SETUP_MARGIN 0] -sequence "sizeup,swap,vt_swap"

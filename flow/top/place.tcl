@@ -76,6 +76,60 @@ for {set index 0} {$index < 8} {incr index} {
         }
     }
 }
+# Strip-end repeaters
+# Each store bit fans out to its slice's five entries and head refill along the strip. Driven from the
+# far end of its channel wire, those pins saw up to 0.44 ns of transition at SS (327 pins over 0.32 ns,
+# top run 5), so each bit gets a buffer of its own in the middle of its loads, and the wire before it is
+# kept from repair like the channel's.
+set strip_repeaters 0
+for {set index 0} {$index < 8} {incr index} {
+    foreach pin [get_pins u_lane$index/st_data*] {
+        set net [get_nets -of_objects $pin]
+        set loads [get_pins -of_objects $net -filter "direction == input"]
+        if {[llength $loads] == 1 && [string match channel_* [get_full_name [get_cells -of_objects $loads]]]} {
+            set net [get_nets -of_objects [get_pins -of_objects [get_cells -of_objects $loads] -filter "direction == output"]]
+            set loads [get_pins -of_objects $net -filter "direction == input"]
+        }
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach load $loads {
+            lassign [[sta::sta_to_db_inst [get_cells -of_objects $load]] getLocation] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set x [expr {$sum_x / [llength $loads] / $dbu}]
+        set y [expr {$sum_y / [llength $loads] / $dbu}]
+        regsub -all {[^A-Za-z0-9]+} [get_full_name $pin] _ name
+        insert_buffer -buffer_cell [setting STRIP_STORE_BUFFER BUFx4f_ASAP7_75t_R] -load_pins $loads \
+            -location [list $x $y] -buffer_name strip_$name -net_name strip_${name}_net
+        lappend ::channel_nets $net
+        incr strip_repeaters
+    }
+}
+puts "strip-end repeaters: $strip_repeaters"
+
+# Pin buffers on the lanes' read-back outputs
+# tw_rdata leaves each lane's inner edge for the dispatcher's read multiplexer. Repair's buffers on it
+# were legalized up to 70 um along the crowded spine, which loaded the pins with up to 26 fF against the
+# lanes' 20 fF budget (top run 5). Each bit gets a buffer beside its pin, and the pin's own net is kept.
+set pin_buffers 0
+for {set index 0} {$index < 8} {incr index} {
+    set lane_inst [$block findInst u_lane$index]
+    set lane_box [$lane_inst getBBox]
+    foreach pin [get_pins u_lane$index/tw_rdata*] {
+        set box [[$lane_inst findITerm [lindex [split [get_full_name $pin] /] end]] getBBox]
+        if {[$box xMax] >= [$lane_box xMax]} {
+            set x [expr {[$lane_box xMax] / double($dbu) + 1.0}]
+        } else {
+            set x [expr {[$lane_box xMin] / double($dbu) - 1.5}]
+        }
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        channel_repeater $pin [setting LANE_READ_BUFFER BUFx4f_ASAP7_75t_R] $x $y
+        incr pin_buffers
+    }
+}
+puts "read-back pin buffers: $pin_buffers"
+
 foreach net $::channel_nets {
     set_dont_touch $net
 }
