@@ -201,7 +201,9 @@ the farthest lane, flat timing across both levels (``flow/flat/``), and the floo
 levels (``flow/check_floorplan.py``, ``flow/check_floorplan_top.py``) with the CI gate on the placed
 lane (``flow/placed_check.tcl``), and the proofs about the surviving mutants above. Each of them was
 seen to fail once on a deliberately bad input, and the mutant proofs repeat their control runs every
-time.
+time. Flat timing's lane budget table has a control run of its own (``make flat-timing-control``),
+which cuts the input limits of the lane's view to 1 ps and must then see every lane input row fail on
+slew.
 
 The scan simulation (``tests/scan/``) builds the final netlists with the kit's cell models in
 Verilator, shifts a seeded pattern through every chain for twice the longest chain, lowers scan_en for

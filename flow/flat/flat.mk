@@ -45,12 +45,18 @@ LANE_NETLIST ?= $(FLAT_DIR)/$(LANE).v
 LANE_SPEF_SS ?= $(FLAT_DIR)/$(LANE).spef
 LANE_SPEF_FF ?= $(FLAT_DIR)/$(LANE).spef
 
+# The lane's Liberty view that the top was built and signed off with, whose input limits bound the
+# lane budget table's slew column
+FLAT_LANE_LIB_SS ?= $(TOP_LANE_LIB_SS)
+FLAT_LANE_LIB_FF ?= $(TOP_LANE_LIB_FF)
+
 flat_libs = $(call asap7_libs,$(1),$(FLAT_VTS)) $(SRAM_LIB)
-flat_inputs = $(TOP_NETLIST) $(LANE_NETLIST) $(foreach corner,$(FLAT_CORNERS),$(TOP_SPEF_$(corner)) $(LANE_SPEF_$(corner))) \
+flat_inputs = $(TOP_NETLIST) $(LANE_NETLIST) \
+  $(foreach corner,$(FLAT_CORNERS),$(TOP_SPEF_$(corner)) $(LANE_SPEF_$(corner)) $(FLAT_LANE_LIB_$(corner))) \
   $(foreach mode,$(FLAT_MODES),$(FLAT_SDC_$(mode)) $(FLAT_LANE_SDC_$(mode)))
 flat_states = $(filter $(FLAT_DIR)/%,$(TOP_NETLIST:.v=.state.txt) $(LANE_NETLIST:.v=.state.txt))
 
-.PHONY: flat-netlists flat-timing
+.PHONY: flat-netlists flat-timing flat-timing-control
 
 # Netlist, state and SPEF of a routed database. A failed run leaves no netlist behind, so that it
 # is rerun.
@@ -79,16 +85,18 @@ $(FLAT_DIR)/$(LANE).spef: $(FLAT_DIR)/$(LANE).v
 flat-netlists: $(TOP_NETLIST) $(LANE_NETLIST)
 
 # One sta session for each mode and corner, a thread each, run side by side. Each first times the lane
-# alone with its own SDC for the budgets of its ports. A session that stops early leaves no result
-# line, and that fails the target as a FAIL line does.
+# alone with its own SDC and view for the budgets of its ports. A session that stops early leaves no
+# result line, and that fails the target as a FAIL line does.
 flat_lane_ports = MODE=$(1) CORNER=$(2) SDC=$(FLAT_LANE_SDC_$(1)) LANE_CELL=$(LANE) LIB_FILES='$(call flat_libs,$(2))' \
-  LANE_NETLIST=$(LANE_NETLIST) LANE_SPEF=$(LANE_SPEF_$(2)) OUTPUT=$(FLAT_DIR)/lane_ports_$(1)_$(2).txt \
+  LANE_NETLIST=$(LANE_NETLIST) LANE_SPEF=$(LANE_SPEF_$(2)) VIEW=$(FLAT_LANE_LIB_$(2)) \
+  OUTPUT=$(FLAT_DIR)/lane_ports_$(1)_$(2).txt \
   sta -no_init -no_splash -threads 1 -exit flow/flat/lane_ports.tcl > $(FLAT_DIR)/lane_ports_$(1)_$(2).log 2>&1
 flat_session = { $(call flat_lane_ports,$(1),$(2)); \
   MODE=$(1) CORNER=$(2) SDC=$(FLAT_SDC_$(1)) REPORT_DIR=$(FLAT_DIR) TOP=$(TOP_NAME) LANE_CELL=$(LANE) \
   LANE_COUNT=$(FLAT_LANE_COUNT) LIB_FILES='$(call flat_libs,$(2))' TOP_NETLIST=$(TOP_NETLIST) LANE_NETLIST=$(LANE_NETLIST) \
   TOP_SPEF=$(TOP_SPEF_$(2)) LANE_SPEF=$(LANE_SPEF_$(2)) STATE_FILES='$(flat_states)' SLACK_FAILS=$(FLAT_SLACK_FAILS) \
-  LANE_SDC=$(FLAT_LANE_SDC_$(1)) LANE_PORTS=$(FLAT_DIR)/lane_ports_$(1)_$(2).txt BUDGET_FAILS=$(FLAT_BUDGET_FAILS) \
+  LANE_SDC=$(FLAT_LANE_SDC_$(1)) LANE_VIEW=$(FLAT_LANE_LIB_$(2)) LANE_PORTS=$(FLAT_DIR)/lane_ports_$(1)_$(2).txt \
+  BUDGET_FAILS=$(FLAT_BUDGET_FAILS) \
   sta -no_init -no_splash -threads 1 -exit flow/flat/flat_timing.tcl > $(FLAT_DIR)/$(1)_$(2).log 2>&1; } &
 flat_result = grep -E '^($(1) $(2) |(PASS|FAIL|COMPLETE|OVER) $(1) $(2)|Error)' $(FLAT_DIR)/$(1)_$(2).log; \
   grep -q -E '^((FAIL|COMPLETE) $(1) $(2):|PASS $(1) $(2)$$)' $(FLAT_DIR)/$(1)_$(2).log \
@@ -105,3 +113,19 @@ flat-timing: $(sort $(flat_inputs))
 	cat $(FLAT_DIR)/summary.txt; \
 	if grep -q '^FAIL' $(FLAT_DIR)/summary.txt; then status=1; fi; \
 	exit $$status
+
+# Control run on a bad input: the lane's FF view with every input limit cut to 1 ps. Flat timing of func
+# FF on the netlists and SPEF above must then fail, with every lane input row over on slew.
+FLAT_CONTROL_DIR ?= $(FLAT_DIR)/control
+flat_control_view = $(FLAT_CONTROL_DIR)/$(LANE)_ff.lib
+
+flat-timing-control: $(sort $(flat_inputs))
+	mkdir -p $(FLAT_CONTROL_DIR)
+	sed 's/max_transition : [0-9.]*;/max_transition : 1.0000;/' $(FLAT_LANE_LIB_FF) > $(flat_control_view)
+	grep -q 'max_transition : 1.0000;' $(flat_control_view)
+	! $(MAKE) --no-print-directory flat-timing FLAT_DIR=$(FLAT_CONTROL_DIR) FLAT_MODES=func FLAT_CORNERS=FF \
+	  FLAT_LANE_LIB_FF=$(flat_control_view) TOP_NETLIST=$(TOP_NETLIST) TOP_SPEF_FF=$(TOP_SPEF_FF) \
+	  LANE_NETLIST=$(LANE_NETLIST) LANE_SPEF_FF=$(LANE_SPEF_FF) flat_states='$(flat_states)'
+	awk '$$2 == "in" { rows++; if ($$11 !~ /slew/) missed++ } \
+	  END { printf "control: %d lane input rows, %d not over on slew\n", rows, missed; exit !(rows && !missed) }' \
+	  $(FLAT_CONTROL_DIR)/func/FF/lane_budgets.txt

@@ -241,7 +241,8 @@ report_checks -path_delay max -group_path_count 100 -format end -digits 1 > $rep
 report_checks -path_delay min -group_path_count 100 -format end -digits 1 > $report_dir/hold_endpoints.txt
 
 # The lane's own view of its ports (flow/flat/lane_ports.tcl): the budget of each port from the lane's
-# SDC, and the slew at its first cells or its driver and the load that the lane was timed with alone
+# SDC, the transition limit of each input from its Liberty view, and the slew at its first cells or its
+# driver and the load that the lane was timed with alone
 set lane_ports {}
 set lane_clock {}
 if {[catch {open [setting LANE_PORTS]} handle]} {
@@ -456,7 +457,8 @@ foreach lane $lanes {
         set row [expr {[dict exists $rows $key] ? [dict get $rows $key] : [dict create direction [dict get $data direction]]}]
         set timed 0
         if {[dict get $data direction] eq "in"} {
-            foreach {leaf alone} [dict get $data pins] {
+            set limit [dict get $data max_transition]
+            foreach leaf [dict keys [dict get $data pins]] {
                 set pin [get_pins -quiet $lane/$leaf]
                 if {$pin eq ""} {
                     problem "no pin $lane/$leaf behind $port"
@@ -465,7 +467,7 @@ foreach lane $lanes {
                 set late [worst [list [pin_time $pin arrival_max_rise] [pin_time $pin arrival_max_fall]] max]
                 set early [worst [list [pin_time $pin arrival_min_rise] [pin_time $pin arrival_min_fall]] min]
                 set slew [get_property $pin slew_max]
-                keep row slew [expr {$alone - $slew}] $slew $alone $port
+                keep row slew [expr {$limit - $slew}] $slew $limit $port
                 if {$late ne ""} {
                     set timed 1
                     keep row late [expr {[dict get $data max] - ($late - $mean)}] [expr {$late - $mean}] [dict get $data max] $port
@@ -519,12 +521,22 @@ foreach lane $lanes {
 }
 
 set lines {}
-lappend lines "Lane ports against the lane's SDC ([setting LANE_SDC]), ps and fF. Times count from the mean clock"
-lappend lines "arrival at each lane's registers. late: the outside's use of the -max budget. early: the earliest"
-lappend lines "input, or the output's hold requirement as an external delay, against the -min budget. slew: at the"
-lappend lines "input's first cells or the output's driver, against the same pin of the lane timed alone with its"
-lappend lines "SDC's transition and load. load: outside the lane, against set_load. Each figure is the row's"
-lappend lines "smallest margin, over names the figures past their budget, and worst is the port of the first."
+set input_limits {}
+dict for {port data} $budgeted {
+    if {[dict exists $data max_transition]} {
+        lappend input_limits [format %.1f [dict get $data max_transition]]
+    }
+}
+set input_limits [lsort -real -unique $input_limits]
+lappend lines "Lane ports against the budgets of the lane's SDC and Liberty view, ps and fF."
+lappend lines "  SDC: [setting LANE_SDC]"
+lappend lines "  view: [setting LANE_VIEW], input max_transition [join $input_limits {, }] ps"
+lappend lines "Times count from the mean clock arrival at each lane's registers. late: the outside's use of the -max"
+lappend lines "budget. early: the earliest input, or the output's hold requirement as an external delay, against the"
+lappend lines "-min budget. slew: at an input's first cells, against the view's max_transition on that input, and"
+lappend lines "at an output's driver, against the same pin of the lane timed alone with its SDC's load. load:"
+lappend lines "outside the lane, against set_load, which the view carries as max_capacitance. Each figure is the"
+lappend lines "row's smallest margin, over names the figures past their budget, and worst is the port of the first."
 lappend lines ""
 dict for {lane times} $reference {
     lassign $times pin_late pin_early mean count

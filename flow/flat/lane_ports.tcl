@@ -1,4 +1,4 @@
-# The lane alone with its own SDC: the budget of each port, and the slew and load it was timed with (sta)
+# The lane alone: the budgets of its SDC and view, and the slew and load it was timed with (sta)
 proc setting {name {default ""}} {
     if {[info exists ::env($name)] && $::env($name) ne ""} {
         return $::env($name)
@@ -118,12 +118,36 @@ foreach statement $sdc_record::statements {
     }
 }
 
+# Transition limit of each input in the lane's Liberty view, which the top is held to. The view is read
+# as text, because sta has no property for a Liberty pin's max_transition.
+set view [setting VIEW]
+if {[catch {open $view} handle]} {
+    puts "Error: no lane view: $handle"
+    exit 1
+}
+set text [read $handle]
+close $handle
+if {![regexp {time_unit\s*:\s*"1ps"} $text]} {
+    puts "Error: $view: time unit is not 1ps"
+    exit 1
+}
+set limits {}
+set pin_name ""
+foreach line [split $text \n] {
+    if {[regexp {^\s*(pin|bus|cell)\s*\(\s*"?([^")]+)"?\s*\)} $line -> kind name]} {
+        set pin_name [expr {$kind eq "pin" ? $name : ""}]
+    } elseif {$pin_name ne "" && [regexp {^\s*max_transition\s*:\s*([0-9.eE+-]+)\s*;} $line -> value]} {
+        dict set limits $pin_name $value
+    }
+}
+
 # Slew and load as the lane was timed: at the first cells behind each input, at the driver of each output
 set scene [sta::cmd_scene]
 set lines {}
-lappend lines "# vpu_lane ports alone, mode $mode, corner $corner, from $sdc (ps, fF)"
+lappend lines "# vpu_lane ports alone, mode $mode, corner $corner, from $sdc and the input limits of $view (ps, fF)"
 lappend lines [list clock [get_name [lindex [all_clocks] 0]] period [get_property [lindex [all_clocks] 0] period] {*}$clock_settings]
 set missing {}
+set unlimited {}
 foreach port [::sta::get_ports *] {
     set name [get_full_name $port]
     set direction [get_property $port direction]
@@ -142,6 +166,11 @@ foreach port [::sta::get_ports *] {
             }
         }
         dict set record pins $pins
+        if {[dict exists $limits $name]} {
+            dict set record max_transition [dict get $limits $name]
+        } elseif {[dict exists $record group]} {
+            lappend unlimited $name
+        }
     } else {
         foreach pin $leaves {
             if {[get_property $pin direction] eq "output"} {
@@ -157,6 +186,10 @@ foreach port [::sta::get_ports *] {
 }
 if {[llength $missing]} {
     puts "Error: no net of the same name at ports $missing"
+    exit 1
+}
+if {[llength $unlimited]} {
+    puts "Error: no max_transition in $view at budgeted inputs $unlimited"
     exit 1
 }
 

@@ -116,10 +116,12 @@ Open:
   -196.5 ps, the same path and figure as the top's sign-off; func FF -10.1 ps; shift SS -108.0 ps;
   hold met (+6.0 ps worst). Register latency at SS: mean 613.1 ps, region means 599.8 ps (crossbar)
   to 625.0 ps (lane 7), so the 215 ps between lanes and top of run 4 is gone. The lane budget table
-  fails 57 rows at func SS: ctl_ inputs arrive up to 899 ps against 600 ps, xbo_data up to 833 ps
-  against 700 ps, tw_ inputs 736 ps against 600 ps. Its input-slew column compares against the slew
-  of the lane SDC's BUFx2 driving cell (about 12 ps), not the 100 ps limit of the lane's view, so
-  those slew rows overstate the misses; that is a fault of the table, not yet fixed.
+  first held each lane input's slew to the slew of the lane SDC's BUFx2 driving cell (about 12 ps),
+  which put every input row over. It now holds it to the 100 ps max_transition of the lane's view.
+  On the same netlists and SPEF (build/flat_fix) the corrected table fails 34 of 72 rows at func SS
+  (29 at func FF, 32 and 29 of 64 in shift): ctl_ inputs arrive up to 899 ps against 600 ps, xbo_data
+  up to 833 ps against 700 ps, tw_ inputs 736 ps against 600 ps, and seven input rows at func SS are
+  over the slew limit, worst ld_data at 123.2 ps into lane 2. At FF no input is over it (worst 95.3 ps).
 * st_ready setup: -134.1 ps at SS at run 5's global route (-73 to -220 ps after the tree in the runs
   of this session, depending on placement), into the head, pointer and occupancy flops at the far end
   of the strip. The broadcast crosses up to 230 um of strip and 560 loads after a
@@ -151,6 +153,7 @@ platform at `$FLOW_HOME/platforms/asap7`.
 | `make handoff` | The hand-off views of both levels in build/handoff: GDS, LEF, Liberty at SS, TT and FF (one corner a session), netlist, SPEF and SDC |
 | `make tests` | The project's own checks on the RTL and stand-in netlists: scan shift, four-state reset, latency, and the SBY proofs of the surviving mutants (`make mutant-proofs`, about 14 minutes) |
 | `make flat-timing` | Flat timing of both final netlists with extracted parasitics, SS and FF, func and shift |
+| `make flat-timing-control` | Flat timing at func FF with the input limits of the lane's view cut to 1 ps, which must fail every lane input row of the budget table on slew |
 | `make signoff` | The whole sign-off of both levels, then the four-state and latency simulations, the scan simulation and flat timing on the final netlists, and the floorplan checks on the final layouts (hours) |
 | `make cases` | Regenerates tests/cases from the reference model |
 
