@@ -173,17 +173,35 @@ top-eco: top-extract
 	  --set SETUP_MARGIN=$(TOP_SETUP_MARGIN) --set HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
 	  -- $(TOP_ROUTE_TASKSET) openroad -no_init -exit flow/top/eco.tcl
 
+# A second round against the extraction of the first round's routing. The first round's estimate for its
+# rerouted nets was 41 ps better than the extraction that followed (top run 6).
+top-extract-eco: top-eco
+	$(TOP_STAGE) --name top_extract_eco --output $(TOP_DIR)/5_3_eco.spef --log $(TOP_DIR)/logs/5_3_extract.log \
+	  --inputs flow/top/extract.tcl $(TOP_COMMON) $(TOP_DIR)/5_3_eco.odb $(TOP_RCX_RULES) \
+	  $(TOP_BASE_SETTINGS) --set INPUT=$(TOP_DIR)/5_3_eco.odb --set OUTPUT=$(TOP_DIR)/5_3_eco.spef \
+	  --set RCX_RULES=$(TOP_RCX_RULES) \
+	  -- $(TOP_BACKEND_OPENROAD) flow/top/extract.tcl
+
+top-eco2: top-extract-eco
+	$(TOP_STAGE) --name top_eco2 --output $(TOP_DIR)/5_4_eco.odb --log $(TOP_DIR)/logs/5_4_eco.log \
+	  --inputs flow/top/eco.tcl $(TOP_CORNER_INPUTS) $(TOP_DIR)/5_3_eco.odb $(TOP_DIR)/5_3_eco.spef \
+	  $(TOP_BASE_SETTINGS) $(TOP_CORNER_SETTINGS) --set THREADS=$(TOP_ROUTE_THREADS) \
+	  --set INPUT=$(TOP_DIR)/5_3_eco.odb --set SPEF=$(TOP_DIR)/5_3_eco.spef --set OUTPUT=$(TOP_DIR)/5_4_eco.odb \
+	  --set SETUP_MARGIN=$(TOP_SETUP_MARGIN) --set HOLD_MARGIN=$(TOP_HOLD_MARGIN) --set REPORT_DIR=$(TOP_DIR)/reports/eco2 \
+	  -- $(TOP_ROUTE_TASKSET) openroad -no_init -exit flow/top/eco.tcl
+
 # Fill, final views and GDS
 TOP_FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
 TOP_RCX_RULES = $(ASAP7)/rcx_patterns.rules
 TOP_GDS_FILES = $(ASAP7)/gds/asap7sc7p5t_28_R_220121a.gds $(ASAP7)/gds/asap7sc7p5t_28_L_220121a.gds
 TOP_LANE_GDS ?= build/vpu_lane/6_final.gds
 
-# The final stage takes the ECO's database; TOP_ECO=0 takes the routed one as it is.
-TOP_ECO ?= 1
-TOP_FINAL_INPUT = $(if $(filter 1,$(TOP_ECO)),$(TOP_DIR)/5_3_eco.odb,$(TOP_DIR)/5_2_route.odb)
+# The final stage takes the last ECO round's database: TOP_ECO=2 (the default) runs two rounds, 1 one,
+# and 0 takes the routed one as it is.
+TOP_ECO ?= 2
+TOP_FINAL_INPUT = $(if $(filter 2,$(TOP_ECO)),$(TOP_DIR)/5_4_eco.odb,$(if $(filter 1,$(TOP_ECO)),$(TOP_DIR)/5_3_eco.odb,$(TOP_DIR)/5_2_route.odb))
 
-top-final: $(if $(filter 1,$(TOP_ECO)),top-eco,top-route)
+top-final: $(if $(filter 2,$(TOP_ECO)),top-eco2,$(if $(filter 1,$(TOP_ECO)),top-eco,top-route))
 	$(TOP_STAGE) --name top_final --output $(TOP_DIR)/6_final.odb --output $(TOP_DIR)/6_final.def \
 	  --output $(TOP_DIR)/6_final.v --output $(TOP_DIR)/6_final.spef --log $(TOP_DIR)/logs/6_final.log \
 	  --inputs flow/top/final.tcl $(TOP_CORNER_INPUTS) $(TOP_FINAL_INPUT) $(TOP_RCX_RULES) \
