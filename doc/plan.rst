@@ -61,9 +61,10 @@ Units
    * - ``u_west_port``
      - ``vpu_west_port``
      - The load registers (512 bits and the valid) and the six-entry store queue, one slice per
-       sample along the west edge. Each slice keeps the oldest store in a head register, which drives
-       its st_data, and the stores behind it in a five-entry circular buffer with the slice's own copy
-       of the read and write pointers. st_valid comes from the one occupancy flop at the port.
+       sample along the west edge. Each slice drives its st_data from one of two head registers,
+       named by a select flop, and keeps every store in a five-entry circular buffer. Each slice has
+       its own copies of the capture enable, the occupancy and the read and write pointers. st_valid
+       comes from the occupancy flop at the port.
    * - ``u_ahb``
      - ``vpu_ahb_slave``
      - The AHB-Lite slave on hclk, with ID, the local decode of size, alignment and unmapped
@@ -170,8 +171,8 @@ Memories
      - Pushed at each ld_en op, popped at each load.
    * - Store queue
      - west strip
-     - 512 + 5 x 512 flops
-     - A head register and a five-entry circular buffer in each slice. The depth follows from the
+     - 2 x 512 + 5 x 512 flops
+     - Two head registers and a five-entry circular buffer in each slice. The depth follows from the
        credit round trip (see Budgets).
 
 A vclk reset keeps the twiddle SRAM contents and leaves the register bank undefined until written. The
@@ -286,10 +287,10 @@ the lane abstract by the rule below, and the new outline is not final yet.
   this session's budgets places at 54.0% and routed at 55.5% before its last repair change.
 * Top logic. The first top synthesis gave 32,502 cells and 5,826 flops, and the plan takes the
   synthesized size in place of the 18,000 cells first estimated: 31,064 cells at RTL freeze (three-flop
-  reset synchronizers, circular store queue) and 33,859 with the head registers (see Changes after
-  the freeze). Most of it is storage. The store queue (3,072
+  reset synchronizers, circular store queue), 33,859 with the head register and 37,984 with the two
+  head registers (see Changes after the freeze). Most of it is storage. The store queue (3,584
   flops), the load registers (512), the crossbar output and select flops (576) and the pattern table
-  (1,024) are 5,184 of the 5,826 flops.
+  (1,024) are 5,696 of the 6,528 flops.
 * Die height. Four lane heights, four channels of at most 12 um, the south margin and the north
   region. On the first numbers this was 4 x 89 + 4 x 12 + 2 + 20 = 426 um.
 * Die width. The height divided by 1.8, which was 426 / 1.8 = 237 um on the first numbers.
@@ -304,7 +305,8 @@ the lane abstract by the rule below, and the new outline is not final yet.
 * West strip. On the first numbers the strip is 10 x 404 um = 4,040 um². Its 3,584 data flops (3,072
   in the store queue and 512 in the load registers) and 96 pointer flops take 3,680 x 0.36 = 1,325 um²
   as scan flops, 33% of the strip before the read selections and head multiplexers, the port buffers
-  and the hold buffers of the load inputs.
+  and the hold buffers of the load inputs. With the two head registers the strip holds 4,096 data flops
+  and 176 pointer and control flops in 13.5 um; placement of top run 6 needed a density of 0.61 there.
 
 Pins
 ~~~~
@@ -317,9 +319,11 @@ samples, one every nine M4 tracks (0.432 um). The 51 control pins at the north e
 region, one every six M4 tracks (0.288 um), next to the dispatcher.
 
 The clock and the two handshake inputs stand in the middle because they reach the whole strip:
-ld_valid enables the load-register clock gate of each of the 16 slices, and st_ready moves the read
-pointer and occupancy of each slice, all in the same cycle, along a strip of about 440 um. From the middle no slice is more than about 230 um away. Both also reach the dispatcher
-in the north region, about 240 um from the pin, which is the longest of these paths.
+ld_valid enables the load-register clock gate of each of the 16 slices, and st_ready moves the select,
+read pointer and occupancy of each slice, all in the same cycle, along a strip of about 440 um. From the
+middle no slice is more than about 230 um away. ld_valid also reaches the dispatcher's load count in the
+north region, about 240 um from the pin, which is the longest of these paths. st_ready reaches the
+dispatcher only through the port's registered credit return.
 
 The north edge carries AHB-Lite (116 pins) in its west part, next to the slave, and scan (44 pins) in
 its east part. Each lane has 128 pins on its north edge and about 320 on its inner edge.
@@ -361,11 +365,10 @@ lanes would be delayed at their taps instead. Each clock gate is cloned until ev
 60 ps clock transition at TT. The first tree let an upsized gate drive up to 40 registers over 50 um,
 which gave 116 ps.
 
-The flops in the strip that st_ready reaches (the head registers, the pointer copies and the occupancy
-flops) are clocked one delay step (about 30 ps at SS) after the common target. st_ready arrives 510 ps
-after the edge and must cross up to 230 um of strip and 560 loads in the same cycle, and it missed by
-about 108 ps after the tree in the trial runs. The step stays within the port skew of 5% of the period,
-and the outputs of those flops (st_data, st_valid and the queue) have time to spare. hclk stays in the north region. Flat timing across both levels
+The strip is clocked at the common target like the other regions. Top run 5 clocked the flops that
+st_ready reached one delay step (about 30 ps at SS) late, which put 48 head flops 54.0 ps from the mean
+against the port skew of 50.9 ps and still left st_ready 196.5 ps short. The two head registers took
+its place (Changes after the freeze). hclk stays in the north region. Flat timing across both levels
 checks the result.
 
 Each lane has M1 and M2 rails, M5 and M6 straps and its supply pins on M6. The top level has M8 and M9
@@ -392,9 +395,9 @@ Store queue depth
 
 With a store in every op and st_ready high, the store of the op at edge 0 takes its credit at edge 0,
 is written into the queue at edge 3 and leaves at edge 4, because a store that finds the queue empty
-goes straight into the head register, which drives the port. The returned credit is seen by ops_ready
+goes straight into the head registers, one of which drives the port. The returned credit is seen by ops_ready
 two edges later, so it can serve an op transferred at edge 6. The ops at edges 0 to 5 then hold credits
-at the same time, which is six credits. A queue of six entries (the head and five behind it) therefore
+at the same time, which is six credits. A queue of six stores (the head that drives the port and five behind it) therefore
 keeps one op per cycle, and when st_ready is low the credits run out and ops_ready falls before the
 queue can overflow. The testbench measured 1.000 store op per cycle with st_ready high
 (+test=store_rate, signoff bench run).
@@ -526,25 +529,28 @@ Store output budget
 ~~~~~~~~~~~~~~~~~~~
 
 A store output has 1,017 - 510 - 30 = 477 ps at SS from the mean clock arrival at the registers to
-st_data at its pin. Every store output comes from a flop (st_valid from the occupancy flop, st_data from
-the head register of its slice), so the path is the flop and the port buffer, provided the strip is
+st_data at its pin. Every store output comes from a flop (st_valid from the occupancy flop) or from the
+two head registers of its slice through one 2:1 multiplexer whose select is a flop, so the path is the
+flop, the multiplexer and the port buffer, provided the strip is
 clocked at the common latency (the port-skew target holds the strip's registers within 5% of the
 period of the mean). The first circular queue drove st_data from the read pointer through a six-way
 selection of the entries, and that path missed by up to 23.8 ps at SS in the routed top.
 
 The harder paths are the handshakes, which arrive 510 ps after the edge. A pop needs st_valid, whose
-flop is the one occupancy count of the queue and sits at the port. st_ready reaches the three
-read-pointer flops and the 32 head flops of each slice (560 flops), through an AND with st_valid and a
-multiplexer, and ld_valid the clock-gate enable of each slice's load registers, about 230 um each way
+flop sits at the port beside the port's occupancy count. st_ready reaches the select flop,
+the three occupancy flops and the three read-pointer flops of each slice, and the port's occupancy,
+valid and credit flops (117 flops), and ld_valid the clock-gate enable of each slice's load registers, about 230 um each way
 from the middle pin. A clock-gate enable costs the gate's setup and its lead over its registers
 (together about 150 ps at SS), which is why st_ready reaches no gate. An earlier queue that shifted its
 entries had st_ready on all 96 entry gates, and missed setup at SS by 206 ps after the clock tree. The
-head flops have a synchronous reset for the same reason. Synthesis turns a plain enable flop into a
-clock gate, but it leaves a flop with a reset as a plain flop with a multiplexer in front. The entry
-gates are enabled by the dispatcher's capture flop and the slice's write pointer, a full cycle from
-flops. Before the head register st_ready reached 48 flops, and its buffer chains along the strip now
-carry more than ten times that load, so the next placement must show that st_ready still meets its
-budget.
+head register of top run 5 took st_ready to all 32 head flops of each slice (560 flops), and it missed
+by 196.5 ps through ten buffer stages. Now the head that does not drive the port is loaded with the next
+store at every edge, so a pop only flips the select. The head flops keep a synchronous reset, because
+synthesis turns a plain enable flop into a clock gate but leaves a flop with a reset as a plain flop with
+a multiplexer in front. The entry gates are enabled by the slice's own capture flop and write pointer,
+both beside them. The dispatcher's single capture flop drove the 80 entry gates along the strip in run 5
+and missed by 192.9 ps, so the dispatcher now sends the store stage a cycle earlier and each slice
+registers it.
 
 Between the levels the strip and the lanes are clocked at the common latency, so ld_data and st_data
 across the row channels see only the residual skew of the balance, which the lane budgets of 600 ps
@@ -572,7 +578,8 @@ Targets
      - 2,129 cycles (+test=workload, signoff bench run)
    * - Size
      - 28,000 cells a lane, 18,000 at the top
-     - 28,782 cells a lane (lane-synth) and 33,859 at the top (top-synth after the freeze changes)
+     - 28,782 cells a lane (lane-synth) and 37,984 at the top (top-synth after the freeze changes),
+       2.1 times the first estimate, because most of the top is the store queue and other storage
    * - Lane utilization
      - 54%
      - 54.3% (lane-place)
@@ -622,9 +629,8 @@ recorded with that reason in the run records.
 Changes after the freeze
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Two changes were made on the reports of the routed top (run 4). Both keep the behaviour at the unit's
-ports as Barrow-VPU interface gives it. Neither has been placed yet, so the timing figures below are
-still those of run 4 and of the synthesized netlist.
+Two changes were made on the reports of the routed top (run 4) and placed in run 5, and a third on
+the sign-off of run 5. All keep the behaviour at the unit's ports as Barrow-VPU interface gives it.
 
 .. list-table::
    :header-rows: 1
@@ -641,11 +647,21 @@ still those of run 4 and of the synthesized netlist.
        the lanes' tw_rdata pins into host_resp_rdata_q two cycles for setup, with hold at the launch
        edge. A twiddle read on AHB waits one vclk cycle longer.
    * - Store head register
-     - The sign-off of run 4 found output setup at SS short by 23.8 ps on 23 of the 548 store
-       outputs, from the read pointer through the six-way selection to st_data.
+     - The sign-off of run 4 found output setup at SS short by 23.8 ps on 23 st_data outputs, from the read pointer through the six-way selection to st_data.
      - Each slice drives st_data from a head register, with five entries behind it, so the head and
        the buffer hold the six stores that the credits allow. The store port behaves as before, cycle
        for cycle.
+   * - Two head registers, slice capture enables (e3b7f85)
+     - The sign-off of top run 5 found SS setup short by 196.5 ps from st_ready into the 512 head
+       flops, by 192.9 ps from the dispatcher's capture flop into the 80 entry gate enables, and by
+       71.7 ps from the occupancy into the head multiplexers. In shift, vrst_n reached the same gate
+       enables through the capture's AND with the reset and missed by 108.0 ps.
+     - Each slice has two head registers and a select flop. The head that does not drive st_data is
+       loaded at every edge with the store that follows a pop, so st_ready reaches only the select,
+       occupancy and read-pointer flops of each slice. The dispatcher exports its store stage
+       (st_stage) a cycle before the capture, and each slice registers its own capture enable and
+       occupancy. The capture enable no longer ANDs in the reset, because its flop resets. The store
+       port behaves as before, cycle for cycle, and the ten testbench runs pass unchanged.
 
 The multicycle path holds because a lane loads tw_rdata only for a host read and only one host access
 is in flight at a time. An assertion in the dispatcher checks it in every run of the testbench (Barrow-VPU
@@ -657,7 +673,7 @@ Read with the synthesized netlist, the exception times u_lane1 tw_rdata[21] into
 host_resp_rdata_q[21] against the edge at 2,034.5 ps for setup and the launch edge for hold. That
 netlist has no wire, so the path's slack means little until placement. The head register costs cells,
 because every head bit has a reset and two multiplexers in front of it, and their selects fan out to
-all 512 bits. The queue keeps its 3,072 flops.
+all 512 bits. The queue kept its 3,072 flops then, and has 3,584 with the two head registers.
 
 .. list-table:: Top synthesis (top-synth flow, SS libraries)
    :header-rows: 1
@@ -674,4 +690,8 @@ all 512 bits. The queue keeps its 3,072 flops.
    * - with both changes
      - 33,859
      - 5,937
+     - 145
+   * - with the two head registers (e3b7f85)
+     - 37,984
+     - 6,528
      - 145
