@@ -190,18 +190,40 @@ top-eco2: top-extract-eco
 	  --set SETUP_MARGIN=$(TOP_SETUP_MARGIN) --set HOLD_MARGIN=$(TOP_HOLD_MARGIN) --set REPORT_DIR=$(TOP_DIR)/reports/eco2 \
 	  -- $(TOP_ROUTE_TASKSET) openroad -no_init -exit flow/top/eco.tcl
 
+# Useful skew on the last misses, against the extraction of the second round, routing only the nets
+# that change (flow/top/skew.tcl)
+top-extract-eco2: top-eco2
+	$(TOP_STAGE) --name top_extract_eco2 --output $(TOP_DIR)/5_4_eco.spef --log $(TOP_DIR)/logs/5_4_extract.log \
+	  --inputs flow/top/extract.tcl $(TOP_COMMON) $(TOP_DIR)/5_4_eco.odb $(TOP_RCX_RULES) \
+	  $(TOP_BASE_SETTINGS) --set INPUT=$(TOP_DIR)/5_4_eco.odb --set OUTPUT=$(TOP_DIR)/5_4_eco.spef \
+	  --set RCX_RULES=$(TOP_RCX_RULES) \
+	  -- $(TOP_BACKEND_OPENROAD) flow/top/extract.tcl
+
+top-skew: top-extract-eco2
+	$(TOP_STAGE) --name top_skew --output $(TOP_DIR)/5_5_skew.odb --log $(TOP_DIR)/logs/5_5_skew.log \
+	  --inputs flow/top/skew.tcl $(TOP_CORNER_INPUTS) $(TOP_DIR)/5_4_eco.odb $(TOP_DIR)/5_4_eco.spef \
+	  $(TOP_BASE_SETTINGS) $(TOP_CORNER_SETTINGS) --set THREADS=$(TOP_ROUTE_THREADS) \
+	  --set INPUT=$(TOP_DIR)/5_4_eco.odb --set SPEF=$(TOP_DIR)/5_4_eco.spef --set OUTPUT=$(TOP_DIR)/5_5_skew.odb \
+	  --set HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
+	  -- $(TOP_ROUTE_TASKSET) openroad -no_init -exit flow/top/skew.tcl
+
 # Fill, final views and GDS
 TOP_FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
 TOP_RCX_RULES = $(ASAP7)/rcx_patterns.rules
 TOP_GDS_FILES = $(ASAP7)/gds/asap7sc7p5t_28_R_220121a.gds $(ASAP7)/gds/asap7sc7p5t_28_L_220121a.gds
 TOP_LANE_GDS ?= build/vpu_lane/6_final.gds
 
-# The final stage takes the last ECO round's database: TOP_ECO=2 (the default) runs two rounds, 1 one,
-# and 0 takes the routed one as it is.
-TOP_ECO ?= 2
-TOP_FINAL_INPUT = $(if $(filter 2,$(TOP_ECO)),$(TOP_DIR)/5_4_eco.odb,$(if $(filter 1,$(TOP_ECO)),$(TOP_DIR)/5_3_eco.odb,$(TOP_DIR)/5_2_route.odb))
+# The final stage takes the last ECO stage's database: TOP_ECO=3 (the default) runs two rounds and the
+# useful-skew stage, 2 the two rounds, 1 one round, and 0 takes the routed database as it is.
+TOP_ECO ?= 3
+TOP_FINAL_INPUT = $(TOP_DIR)/$(word $(TOP_ECO),5_3_eco.odb 5_4_eco.odb 5_5_skew.odb)
+TOP_FINAL_STAGE = $(word $(TOP_ECO),top-eco top-eco2 top-skew)
+ifeq ($(TOP_ECO),0)
+TOP_FINAL_INPUT = $(TOP_DIR)/5_2_route.odb
+TOP_FINAL_STAGE = top-route
+endif
 
-top-final: $(if $(filter 2,$(TOP_ECO)),top-eco2,$(if $(filter 1,$(TOP_ECO)),top-eco,top-route))
+top-final: $(TOP_FINAL_STAGE)
 	$(TOP_STAGE) --name top_final --output $(TOP_DIR)/6_final.odb --output $(TOP_DIR)/6_final.def \
 	  --output $(TOP_DIR)/6_final.v --output $(TOP_DIR)/6_final.spef --log $(TOP_DIR)/logs/6_final.log \
 	  --inputs flow/top/final.tcl $(TOP_CORNER_INPUTS) $(TOP_FINAL_INPUT) $(TOP_RCX_RULES) \
