@@ -29,11 +29,12 @@ proc pin_slack {pin side} {
 }
 
 # Registers to delay
-# Scan paths stay timed. A scan input's hold is left to the hold repair below, which buffers the chain;
-# a data input must keep its hold by itself.
+# Scan paths stay timed. A scan input's hold is left to the hold repair below, which buffers the chain,
+# and a data input must keep a hold slack of one step, so that the repair only mends a short side path.
 unset_case_analysis [get_ports scan_en]
 set step [setting SKEW_STEP 35]
 set keep [setting SKEW_KEEP 15]
+set hold_keep [setting SKEW_HOLD_KEEP 0]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set leaves [dict create]
@@ -67,7 +68,7 @@ foreach end $ends {
         continue
     }
     dict set done [get_full_name $cell] 1
-    if {$out_slack < $step + $keep || $hold_slack < $step + $keep} {
+    if {$out_slack < $step + $keep || $hold_slack < $step + $hold_keep} {
         puts [format "skew: %s left, outputs %+.1f ps, hold %+.1f ps" [get_full_name $cell] $out_slack $hold_slack]
         incr skipped
         continue
