@@ -97,6 +97,36 @@ later a make from a working tree with other RTL rewrote the synthesis, scan and 
 databases from placement on stayed those of run 6, and the second ECO round, the final stage and the
 GDS were run with the stage commands that make prints, from a checkout of 94cf95b.
 
+Sign-off of run 6
+-----------------
+
+``signoff run signoff/barrow_vpu.toml -j 6 --record`` on run 6 after the second round
+(build/signoff/barrow_vpu_6, 94cf95b) passed 24 checks, LVS, equivalence, gate simulation, power
+(57.4 mW), IR, routing and mutants among them, and failed four:
+
+* slack: setup at SS -32.4 ps on 27 of 15,384 endpoints (TNS -222 ps), the crossbar's first stage from
+  the lanes of row 0, the dispatcher's read-back register and the slices' occupancy copies. Setup at TT
+  and FF, shift at every corner and output setup now pass, so their pending rows were stale.
+* clocks: only the stale pending rows. Clock-pin slew and port skew pass at every corner.
+* drc: one V1.S.2 marker (corner-to-corner V1 spacing, 23 nm) at (154.76, 383.03) in the 245 windows
+  that the deck drew.
+* levels: the lane's run had read the top RTL while its store port was being edited.
+
+electrical stayed open: 10 slew pins over 0.32 ns (worst 0.41 ns, strip-end buffer inputs of east-lane
+store bits) and 4 to 6 lane xbo_data pins over 20 fF (worst 25.6 fF).
+
+Useful skew (run 6s)
+--------------------
+
+A third ECO round with a setup margin of 40 ps only reached -28.7 ps in the final extraction, for the
+same reason as the first two. The misses were all on capture registers whose own outputs had hundreds of
+picoseconds to spare, so the new skew stage (flow/top/skew.tcl) clocks each of them one delay buffer
+later and routes only the nets that change (79 nets, no DRT-1231, zero router violations). On run 6's
+second-round database it put 18 registers behind 11 buffers (29 hold buffers followed), and the final extraction read -3.8 ps at
+SS on one endpoint (u_lane1 into a crossbar sample flop), hold +11.6 ps (SS) and +0.8 ps (FF). The
+first try of the stage demanded 50 ps of hold on every data input and left the read-back register
+at -21.9 ps; one step of hold is enough, since the hold repair that follows mends the short path.
+
 Second variant (run 7)
 ----------------------
 

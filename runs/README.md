@@ -42,3 +42,13 @@ beside this file.
 | top run 5 route, ECO, final | ebf5a8c | barrow_vpu | GDS (flow's extraction) | -199.2 | -29,365 | +9.5 (SS), +8.3 (FF) | 0 | 0 (router) | | top_trials_5.rst |
 | top sign-off 5, partial (lock, parasitics, corners, slack, clocks, electrical, routing, size) | ebf5a8c | barrow_vpu | GDS, partial sign-off (FAIL: slack, clocks; electrical open) | -196.5 | -28,280 | +14.4 (SS), +8.3 (FF) | 0 | not run | | top_trials_5.rst |
 | flat timing 5 | ebf5a8c, lane sign-off 6 | both | final netlists, SS and FF, func and shift | -196.5 | -28,835 | +14.4 (SS), +6.0 (FF) | | | | flat_timing_excerpt.txt |
+| lane sign-off 7 (--record) | e3b7f85, lane v7 GDS | vpu_lane | full sign-off, PASS (27 checks); the top's levels check then found the top RTL edited during its bench, so it was run again as lane sign-off 8 | +20.9 | 0 | +5.7 (FF) | 0 | 0 | 3,963 | top_trials_6.rst |
+| top run 6 place | e3b7f85, flow 57b4a03 | barrow_vpu | placement | -2.8 | -12.6 | | | | | top_trials_6.rst |
+| top run 6 cts | e3b7f85, flow 57b4a03 | barrow_vpu | clock tree | -43.7 | -672.8 | +11.4 (SS), +7.8 (FF) | | | | top_trials_6.rst |
+| top run 6 grt | e3b7f85, flow 57b4a03 | barrow_vpu | global route | -41.9 | -445.3 | +2.3 (SS), -1.3 (FF) | 0 | | | top_trials_6.rst |
+| top run 6 route, ECO round 1, final | e3b7f85, flow 57b4a03 | barrow_vpu | GDS (flow's extraction) | -36.2 | -243.7 | +6.7 (SS), +8.5 (FF) | 0 | 0 (router) | | top_trials_6.rst |
+| top run 7 (store-port variant, not taken) | RTL not committed, flow 57b4a03 | barrow_vpu | GDS after one ECO round (flow's extraction) | -106.1 | -4,215.9 | +27.1 (SS), +7.4 (FF) | 0 | 0 (router) | | top_trials_6.rst |
+| top run 6, ECO round 2, final | 94cf95b | barrow_vpu | GDS (flow's extraction) | -32.4 | -156.4 | +11.7 (SS), +7.7 (FF) | 0 | 0 (router) | | top_trials_6.rst |
+| top sign-off 6 (--record) | 94cf95b | barrow_vpu | GDS, full sign-off (FAIL: slack, drc, levels; clocks only on stale pending rows; electrical open) | -32.4 | -222.2 | +7.7 (FF) | 0 | 1 (V1.S.2) | 7,926 | top_trials_6.rst |
+| top run 6, ECO round 3 with 40 ps setup margin (not taken) | 94cf95b | barrow_vpu | GDS (flow's extraction) | -28.7 | -90.1 | +8.4 (SS), +8.6 (FF) | 0 | 0 (router) | | top_trials_6.rst |
+| top run 6s (useful-skew stage after round 2) | d1fdbab | barrow_vpu | GDS (flow's extraction) | -3.8 | -3.8 | +11.6 (SS), +0.8 (FF) | 0 | 0 (router) | | top_trials_6.rst |
