@@ -52,3 +52,6 @@ beside this file.
 | top sign-off 6 (--record) | 94cf95b | barrow_vpu | GDS, full sign-off (FAIL: slack, drc, levels; clocks only on stale pending rows; electrical open) | -32.4 | -222.2 | +7.7 (FF) | 0 | 1 (V1.S.2) | 7,926 | top_trials_6.rst |
 | top run 6, ECO round 3 with 40 ps setup margin (not taken) | 94cf95b | barrow_vpu | GDS (flow's extraction) | -28.7 | -90.1 | +8.4 (SS), +8.6 (FF) | 0 | 0 (router) | | top_trials_6.rst |
 | top run 6s (useful-skew stage after round 2) | d1fdbab | barrow_vpu | GDS (flow's extraction) | -3.8 | -3.8 | +11.6 (SS), +0.8 (FF) | 0 | 0 (router) | | top_trials_6.rst |
+| lane sign-off 8 (--record) | d1fdbab, lane v7 GDS | vpu_lane | full sign-off, PASS (27 checks) | +20.9 | 0 | +5.7 (FF) | 0 | 0 | 3,963 | top_trials_6.rst |
+| top sign-off 6s (--record) | d1fdbab | barrow_vpu | GDS, full sign-off (FAIL: drc, 1 marker; open: slack, electrical; 26 passed) | -12.0 | -51.6 | +0.8 (FF) | 0 | 1 (V1.S.2) | 7,929 | top_trials_6.rst |
+| flat timing 6s | d1fdbab, lane sign-off 8 | both | final netlists, SS and FF, func and shift | -32.3 | -216.3 | +0.8 (FF) | | | | flat_timing_excerpt.txt |
