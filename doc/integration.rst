@@ -8,11 +8,11 @@ stand in two columns of four rows with a spine between them that holds the cross
 the west edge holds the load and store registers. The ports, the op word, the register map and the reset
 behaviour are specified in Barrow-VPU interface, and the structure and budgets in Barrow-VPU plan.
 
-The layout is not closed yet. Every layout figure on this page comes from top run 4 (routed, streamed
-and run through sign-off, which failed on setup, hold, slew and clock-pin slew) and from flat timing of
-its final netlists, and these figures will change with the closing run. The outline is the one fixed at
-RTL freeze, and the pin order is that of the final floorplan, which the floorplan check holds to the
-table below.
+The layout is not closed yet. Every layout figure on this page comes from top run 6s (d1fdbab, routed,
+streamed and run through sign-off, which passed clocks, hold and LVS and left setup at SS 12.0 ps short
+on 11 endpoints, 10 slew and 4 to 6 load pins over their limits, and one DRC marker) and from flat
+timing of its final netlists. The outline is the one fixed at RTL freeze, and the pin order is that of
+the final layout, which the floorplan check holds to the table below.
 
 Placement
 ---------
@@ -63,43 +63,42 @@ where every lane register is timed through its own tree.
      - SS
      - TT
      - FF
-   * - vclk, mean at the registers (sign-off, run 4)
-     - 561.4
-     - 400.1
-     - 307.6
-   * - hclk, mean at the registers (sign-off, run 4)
-     - 201.1
-     - 138.6
-     - 104.4
-   * - vclk, west strip, mean (flat timing, run 4)
-     - 562.9
+   * - vclk, mean at the registers (sign-off, run 6s)
+     - 600.9
+     - 429.5
+     - 330.1
+   * - hclk, mean at the registers (sign-off, run 6s)
+     - 182.5
+     - 123.7
+     - 90.7
+   * - vclk, west strip, mean (flat timing, run 6s)
+     - 596.4
      -
-     - 301.6
-   * - vclk, north region, mean (flat timing, run 4)
-     - 554.0
+     - 317.9
+   * - vclk, north region, mean (flat timing, run 6s)
+     - 605.6
      -
-     - 315.2
-   * - vclk, lane registers, mean (flat timing, run 4)
-     - 698.9 to 716.5
+     - 354.5
+   * - vclk, lane registers, mean (flat timing, run 6s)
+     - 617.8 to 642.9
      -
-     - 390.3 to 400.2
-   * - hclk, registers, earliest to latest (flat timing, run 4)
-     - 169.4 to 230.9
+     - 356.2 to 373.0
+   * - hclk, registers, earliest to latest (flat timing, run 6s)
+     - 160.8 to 204.5
      -
-     - 83.5 to 118.3
+     - 78.1 to 106.7
 
 The chip's tree must clock the core's registers that face the block at the block's vclk pin arrival
 plus the latency of the table, at each corner. We ask it to hold them within 5% of the period of that
 arrival (50.9 ps for vclk, 203.5 ps for hclk), which is the specification's bound for the block's own
-port registers. In run 4 those are within 42.9 ps of their mean. Note that the latency
-falls from 561 ps at SS to 308 ps at FF, so a core tree balanced at SS alone will be skewed at FF. Any
+port registers. In run 6s those are within 39.0 ps of their mean. Note that the latency
+falls from 601 ps at SS to 330 ps at FF, so a core tree balanced at SS alone will be skewed at FF. Any
 skew beyond the bound comes out of the port budgets in full, at setup in one direction and at hold in
 the other.
 
-In flat timing of run 4 the lane registers are clocked 140 to 160 ps after the strip and the north
-region at SS (75 to 100 ps at FF), because the lane abstract gives the lane's insertion delay as one
-fixed figure. This is open inside the block. Every port register is in the strip or the north region,
-so it does not change the latency at the ports.
+In flat timing of run 6s the region means lie within 47 ps of each other at SS (596.4 ps in the strip
+to 642.9 ps in lane 5) and 55 ps at FF, because the top's tree is balanced to the lanes' measured
+register latency. Every port register is in the strip or the north region.
 
 Port budgets
 ------------
@@ -222,7 +221,7 @@ starts 2.28 um and the first VDD strap 7.68 um from the west edge (M9) and from 
 The chip's grid connects to the M9 straps from above.
 
 The static IR drop of each rail is shared as 1.5% at the top and 1.0% inside each lane, which leaves the
-chip grid the rest of the 2.5% rail budget. Top run 4 reached 0.31% (2.19 mV) at the top and the lane's
+chip grid the rest of the 2.5% rail budget. Top run 6s reached 0.32% (2.25 mV) at the top and the lane's
 sign-off run 0.25%, both on the workload and on the estimated power below.
 
 Estimates
@@ -241,17 +240,17 @@ move when the real SRAM views replace the models.
      - Value
      - Run
    * - Block power on the workload
-     - 52.95 mW
-     - top sign-off, run 4
+     - 57.4 mW
+     - top sign-off, run 6s
    * - of which the eight lanes
-     - 49.72 mW
+     - 49.6 mW
      - the lane's sign-off runs
    * - Lane power on the workload
-     - 6.22 mW, SRAMs 3.28 mW
-     - lane sign-off, full run 2
+     - 6.20 mW
+     - lane sign-off 8
    * - Static IR drop, top and lane
-     - 0.31% and 0.25%
-     - top run 4, lane full run 2
+     - 0.32% and 0.25%
+     - top sign-off run 6s, lane sign-off
    * - SRAM read and write timing
      - typical view, 10% derate
      - every run
@@ -263,12 +262,15 @@ Hand-off views
 
 ``make handoff`` writes the views into one folder under ``build/``, with ``MANIFEST.csv`` listing each
 file, what it is, its corner and mode, its source, the run that wrote it and the commit of the
-checkout. It holds the top's GDS and netlist with the eight lanes placed, the top's LEF and Liberty at
-SS, TT and FF, the same for the lane, the SPEF of both levels at each corner (one extraction, because
+checkout. It holds the top's GDS, netlist and LEF with the eight lanes placed, the lane's GDS,
+netlist, LEF and Liberty at SS, TT and FF, the SPEF of both levels at each corner (one extraction, because
 the kit has one rule set), the SDC of each level in func and shift as plain SDC, the lane port budgets
 against the eight placements, the flat timing reports at SS and FF in both modes, and this page with
 its pin order. The SDC files are read back by OpenSTA with the netlist and Liberty alone before they
-are handed off, and the pin order is compared with the layout.
+are handed off, and the pin order is compared with the layout. The top has no Liberty view: the
+lane's view script measures its arcs from the clock port against an SDC without reference pins, which
+the top's port budgets have once the tree is built, and write_timing_model alone leaves the clock
+insertion out of the clock-to-output arcs. The top is timed in the chip with its netlist, SPEF and SDC.
 
 Test
 ----

@@ -57,10 +57,11 @@ HANDOFF_TOP_STAGE_abstract = stage:$(TOP_DIR):top_abstract_
 handoff: $(HANDOFF_STAGES)
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-collect
 
-# Top abstract: the LEF, then one session for each corner's Liberty, as for the lane. Each session
-# loads its own corner alone, and the model is written from the SDC without its driving cells.
-handoff_top_libs = $(call asap7_libs,$(1),$(TOP_VTS)) $(TOP_LANE_ABSTRACT)/$(LANE)_$(call lane_corner,$(1)).lib
-
+# Top abstract: the LEF only. The lane's view script measures every arc from the clock port against an
+# SDC without reference pins, which the top's port budgets have after the tree (OpenSTA cannot replace
+# such an input delay), and write_timing_model alone leaves the clock insertion out of the
+# clock-to-output arcs. The top is therefore handed off with its netlist, SPEF and SDC for timing, and
+# no Liberty view of its own.
 top-abstract: top-final
 	$(TOP_STAGE) --name top_abstract_lef --output $(HANDOFF_TOP_ABSTRACT)/$(TOP_NAME).lef \
 	  --log $(TOP_DIR)/logs/7_abstract_lef.log \
@@ -68,18 +69,6 @@ top-abstract: top-final
 	  $(TOP_BASE_SETTINGS) --set INPUT=$(HANDOFF_TOP_DB) --set VIEW=lef \
 	  --set OUTPUT=$(HANDOFF_TOP_ABSTRACT)/$(TOP_NAME).lef \
 	  -- $(TOP_OPENROAD) flow/lane/abstract.tcl
-	$(foreach corner,$(HANDOFF_CORNERS),\
-	$(TOP_STAGE) --name top_abstract_$(call lane_corner,$(corner)) \
-	  --output $(HANDOFF_TOP_ABSTRACT)/$(TOP_NAME)_$(call lane_corner,$(corner)).lib \
-	  --log $(TOP_DIR)/logs/7_abstract_$(call lane_corner,$(corner)).log \
-	  --inputs flow/lane/abstract.tcl $(TOP_COMMON) $(HANDOFF_TOP_DB) $(TOP_SDC_FUNC) \
-	  $(call handoff_top_libs,$(corner)) $(ASAP7)/setRC.tcl $(TOP_RCX_RULES) \
-	  $(TOP_BASE_SETTINGS) --set INPUT=$(HANDOFF_TOP_DB) --set VIEW=liberty --set CORNER=$(corner) \
-	  --set RCX_RULES=$(TOP_RCX_RULES) --set 'LIB_FILES=$(call handoff_top_libs,$(corner))' \
-	  --set SDC_FILE=$(TOP_SDC_FUNC) --set SET_RC=$(ASAP7)/setRC.tcl \
-	  --set SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) --set CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) \
-	  --set OUTPUT=$(HANDOFF_TOP_ABSTRACT)/$(TOP_NAME)_$(call lane_corner,$(corner)).lib \
-	  -- $(TOP_OPENROAD) flow/lane/abstract.tcl &&) true
 
 # The written pin order, from the final top layout into doc/
 PIN_ORDER_DB ?= $(TOP_DIR)/6_final.odb
@@ -129,7 +118,7 @@ $(call handoff_file,$(HANDOFF_DIR)/$(1)/$(1).gds,$(HANDOFF_$(2)_GDS),$(1),,layou
 $(call handoff_file,$(HANDOFF_DIR)/$(1)/$(1).lef,$(HANDOFF_$(2)_ABSTRACT)/$(1).lef,^MACRO $(1)$$$$,,abstract (LEF),$(1),,,$(HANDOFF_$(2)_STAGE_abstract)lef)
 $(call handoff_file,$(HANDOFF_DIR)/$(1)/$(1).v,$(HANDOFF_$(2)_NETLIST),^module $(1) ,$(call handoff_signoff_db,$(2),$(HANDOFF_$(2)_NETLIST)),netlist (Verilog),$(1),,,$(call handoff_view_run,$(2),$(HANDOFF_$(2)_NETLIST)))
 $(foreach corner,$(HANDOFF_CORNERS),
-$(call handoff_file,$(HANDOFF_DIR)/$(1)/$(1)_$(call lane_corner,$(corner)).lib,$(HANDOFF_$(2)_ABSTRACT)/$(1)_$(call lane_corner,$(corner)).lib,cell \(.?$(1).?\),,abstract (Liberty),$(1),$(corner),func,$(HANDOFF_$(2)_STAGE_abstract)$(call lane_corner,$(corner)))
+$(if $(filter $(LANE),$(1)),$(call handoff_file,$(HANDOFF_DIR)/$(1)/$(1)_$(call lane_corner,$(corner)).lib,$(HANDOFF_$(2)_ABSTRACT)/$(1)_$(call lane_corner,$(corner)).lib,cell \(.?$(1).?\),,abstract (Liberty),$(1),$(corner),func,$(HANDOFF_$(2)_STAGE_abstract)$(call lane_corner,$(corner))))
 $(call handoff_file,$(HANDOFF_DIR)/$(1)/$(1)_$(call lane_corner,$(corner)).spef,$(subst %,$(corner),$(HANDOFF_$(2)_SPEF)),^\*DESIGN .$(1).,$(call handoff_signoff_db,$(2),$(HANDOFF_$(2)_SPEF)),parasitics (SPEF),$(1),$(corner),,$(call handoff_view_run,$(2),$(HANDOFF_$(2)_SPEF))))
 endef
 
