@@ -90,6 +90,10 @@ Done in this session, with the run that shows it (runs/top_trials_6.rst):
   fail (make flat-timing-control). The written pin order was regenerated from the final layout; CI's
   floorplan check had failed on it.
 * CI from a fresh clone with an empty HOME: 16 min 46 s at e8d060a (make ci, local run of .ci/run).
+* Hand-off views built by make handoff at f0f9a05 from run 6s, lane sign-off 8 and flat timing 6s:
+  74 files in build/handoff with MANIFEST.csv (top GDS, netlist, LEF, SPEF and plain SDC; lane GDS,
+  netlist, LEF, Liberty at SS, TT and FF, SPEF, SDC and port budgets; flat timing reports; the pin order
+  and these notes). The top has no Liberty view (doc/integration.rst, Hand-off views).
 
 Open, each with its best figure and cause:
 
