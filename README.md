@@ -89,7 +89,7 @@ Done in this session, with the run that shows it (runs/top_trials_6.rst):
 * The lane budget table holds input slew to the lane view's 100 ps limit, with a control run that must
   fail (make flat-timing-control). The written pin order was regenerated from the final layout; CI's
   floorplan check had failed on it.
-* CI from a fresh clone with an empty HOME: 16 min 46 s at e8d060a (make ci, local run of .ci/run).
+* CI from a fresh clone with an empty HOME: 16 min 46 s at e8d060a and 16 min 54 s at b95b23b (make ci, local runs of .ci/run).
 * Hand-off views built by make handoff at f0f9a05 from run 6s, lane sign-off 8 and flat timing 6s:
   74 files in build/handoff with MANIFEST.csv (top GDS, netlist, LEF, SPEF and plain SDC; lane GDS,
   netlist, LEF, Liberty at SS, TT and FF, SPEF, SDC and port budgets; flat timing reports; the pin order
