@@ -25,7 +25,7 @@ checks open on their pending rows: setup at SS -12.0 ps on 11 of 15,384 endpoint
 to 6 load pins over their limits. Hold, setup at TT and FF, the shift mode and output setup pass.
 Flat timing of both levels fails at func SS (-32.3 ps, the ctl_imm broadcast into lane 1) and its lane
 budget table is over in 22 to 26 rows a mode and corner. The release run (`signoff run --release`)
-was not passed at the top; see Release 1.0. `signoff/pending` lists every open sign-off item with its
+passes the lane and fails the top; see Release 1.0. `signoff/pending` lists every open sign-off item with its
 cause.
 
 ## Targets and results
@@ -129,10 +129,18 @@ Open, each with its best figure and cause:
 
 ## Release 1.0
 
-Not released. The release bars (`signoff run --release`) need every item closed, and the top has the
-items above open; the figures of this page come from d1fdbab (top run 6s, lane v7), and the hand-off
-views are built from that database (make handoff, build/handoff). The clean-checkout repeat of
-`make signoff` that the release calls for was not run.
+Not released. `signoff run --release` was run on both levels at f0f9a05, on the databases of d1fdbab
+(lane v7, top run 6s):
+
+| Level | Release run | Verdict | Figures against runs/signoff.csv |
+|---|---|---|---|
+| vpu_lane | build/signoff/vpu_lane_release | SIGNOFF PASS vpu_lane, 28 passed | record PASS (16 figures within 2%) |
+| barrow_vpu | build/signoff/barrow_vpu_release | SIGNOFF FAIL barrow_vpu, 27 passed; failed drc, slack, electrical (the release bars allow no open item) | record PASS (18 figures within 2%) |
+
+Flat timing of the release databases fails (func SS -32.3 ps, lane budget table over). The items still
+open, with their best figures and causes, are those listed above and in `signoff/pending`. The hand-off
+views in build/handoff come from the same databases (make handoff at f0f9a05). The clean-checkout
+repeat of `make signoff` that the release calls for was not run.
 
 ## Using the repository
 
