@@ -65,7 +65,7 @@ CI_EARLY_JOBS = 1
 ci:
 	$(MAKE) --jobs=$(CI_STEPS) --keep-going --output-sync=target --no-print-directory ci-checks $(CI_LANE_VIEW)
 
-ci-checks: model-check lint ci-bench-top ci-bench-lane lane-placed-check lane-check ci-early-lane \
+ci-checks: model-check lint budget-arcs-check ci-bench-top ci-bench-lane lane-placed-check lane-check ci-early-lane \
   top-check ci-early-top
 
 ci-lock:

@@ -209,6 +209,12 @@ lane_corner = $(shell echo $(1) | tr A-Z a-z)
 LANE_CLOCK_TRANSITION ?= 30
 LANE_PIN_MAX_TRANSITION ?= 100
 
+# Budget views: the lane's measured view with every arc made as strict as the port budgets of the lane
+# SDC (flow/lane/budget_arcs.py). The top's flow repairs against them, so that the top holds the budgets
+# that the lane was closed with; sign-off, flat timing and the hand-off read the measured views. The slow
+# view takes the budget's clock-to-output, the fast one keeps the measured values for hold.
+LANE_BUDGET_CORNERS ?= SS FF
+
 # CI takes the abstract of the placed lane instead, through these three settings
 LANE_ABSTRACT_STAGE ?= lane-final
 LANE_ABSTRACT_INPUT ?= $(LANE_DIR)/6_final.odb
@@ -233,6 +239,23 @@ lane-abstract: $(LANE_ABSTRACT_STAGE)
 	  --set SET_RC=$(ASAP7)/setRC.tcl --set SIGNAL_LAYERS=$(LANE_SIGNAL_LAYERS) --set CLOCK_LAYERS=$(LANE_CLOCK_LAYERS) \
 	  --set OUTPUT=$(LANE_ABSTRACT_DIR)/$(LANE)_$(call lane_corner,$(corner)).lib \
 	  -- $(LANE_OPENROAD) flow/lane/abstract.tcl &&) true
+	$(foreach corner,$(LANE_BUDGET_CORNERS),\
+	$(LANE_STAGE) --name budget_view_$(call lane_corner,$(corner)) \
+	  --output $(LANE_ABSTRACT_DIR)/$(LANE)_budget_$(call lane_corner,$(corner)).lib \
+	  --log $(LANE_DIR)/logs/4_budget_view_$(call lane_corner,$(corner)).log \
+	  --inputs flow/lane/budget_arcs.py flow/lane/liberty_arcs.py $(LANE_SDC_FUNC) \
+	  $(LANE_ABSTRACT_DIR)/$(LANE)_$(call lane_corner,$(corner)).lib \
+	  $(LANE_ABSTRACT_DIR)/$(LANE)_$(call lane_corner,$(corner)).arcs.txt \
+	  $(LANE_ABSTRACT_DIR)/$(LANE)_$(call lane_corner,$(corner)).raw.lib \
+	  $(LANE_ABSTRACT_DIR)/$(LANE)_$(call lane_corner,$(corner)).sdc \
+	  -- sh -c 'python3 flow/lane/budget_arcs.py $(LANE_ABSTRACT_DIR)/$(LANE)_$(call lane_corner,$(corner)).arcs.txt \
+	  $(LANE_SDC_FUNC) $(LANE_ABSTRACT_DIR)/$(LANE)_budget_$(call lane_corner,$(corner)).arcs.txt \
+	  --outputs $(if $(filter SS,$(corner)),budget,measured) && \
+	  python3 flow/lane/liberty_arcs.py $(LANE_ABSTRACT_DIR)/$(LANE)_$(call lane_corner,$(corner)).raw.lib \
+	  $(LANE_ABSTRACT_DIR)/$(LANE)_budget_$(call lane_corner,$(corner)).arcs.txt \
+	  $(LANE_ABSTRACT_DIR)/$(LANE)_budget_$(call lane_corner,$(corner)).lib \
+	  --model-sdc $(LANE_ABSTRACT_DIR)/$(LANE)_$(call lane_corner,$(corner)).sdc \
+	  --max-transition $(LANE_PIN_MAX_TRANSITION) --budget $(if $(filter lane-place,$(LANE_ABSTRACT_STAGE)),--placed)' &&) true
 
 # Floorplan and scan targets on the placed lane
 LANE_CHECK_DB ?= $(LANE_DIR)/3_place.odb

@@ -14,7 +14,12 @@ TOP_LANE_ABSTRACT ?= build/vpu_lane/abstract
 TOP_LANE_LEF ?= $(TOP_LANE_ABSTRACT)/vpu_lane.lef
 TOP_LANE_LIB_SS ?= $(TOP_LANE_ABSTRACT)/vpu_lane_ss.lib
 TOP_LEFS = $(call asap7_lefs,$(TOP_VTS)) $(SRAM_LEF) $(TOP_LANE_LEF)
-TOP_LIBS_SS = $(call asap7_libs,SS,$(TOP_VTS)) $(TOP_LANE_LIB_SS)
+# Placement, the tree, routing and the ECO stages time the lanes through their budget views, so that
+# repair holds the lane port budgets (the measured views would let the top use the lanes' own slack);
+# synthesis, sign-off, flat timing and the hand-off read the measured views.
+TOP_REPAIR_LANE_LIB_SS ?= $(TOP_LANE_ABSTRACT)/vpu_lane_budget_ss.lib
+TOP_REPAIR_LANE_LIB_FF ?= $(TOP_LANE_ABSTRACT)/vpu_lane_budget_ff.lib
+TOP_LIBS_SS = $(call asap7_libs,SS,$(TOP_VTS)) $(TOP_REPAIR_LANE_LIB_SS)
 
 # Synthesis
 TOP_ABC_DELAY ?= 900
@@ -33,6 +38,9 @@ TOP_CLOCK_LAYERS ?= M4-M7
 # Placement
 TOP_PLACE_DENSITY ?= 0.30
 TOP_REPAIR_TIMING ?= 1
+# Lane input pins whose broadcasts from the north region get a buffer chain down the spine
+# (flow/top/fishbone.tcl)
+TOP_FISHBONE_LANE_PINS ?= ctl_* tw_bank tw_row* tw_wdata* tw_wr_en tw_rd_en rst_n
 
 TOP_OPENROAD = openroad -no_init -exit
 TOP_BASE_SETTINGS = --set TOP=$(TOP_NAME) --set THREADS=4 --set FLOW_DIR=flow \
@@ -81,6 +89,7 @@ top-place: top-pdn
 	  --set 'LIB_FILES=$(TOP_LIBS_SS)' --set TOP_SDC=$(TOP_SDC_FUNC) \
 	  --set SET_RC=$(ASAP7)/setRC.tcl --set SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) --set CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) \
 	  --set PLACE_DENSITY=$(TOP_PLACE_DENSITY) --set REPAIR_TIMING=$(TOP_REPAIR_TIMING) \
+	  --set 'FISHBONE_LANE_PINS=$(TOP_FISHBONE_LANE_PINS)' \
 	  --set REPORT_DIR=$(TOP_DIR)/reports \
 	  -- $(TOP_OPENROAD) flow/top/place.tcl
 
@@ -108,7 +117,7 @@ top-stitch: top-place
 # Clock tree and repair at both corners
 TOP_LANE_LIB_FF ?= $(TOP_LANE_ABSTRACT)/vpu_lane_ff.lib
 TOP_SLOW_LIBS = $(TOP_LIBS_SS)
-TOP_FAST_LIBS = $(call asap7_libs,FF,$(TOP_VTS)) $(TOP_LANE_LIB_FF)
+TOP_FAST_LIBS = $(call asap7_libs,FF,$(TOP_VTS)) $(TOP_REPAIR_LANE_LIB_FF)
 TOP_CORNER_SETTINGS = --set 'SLOW_LIB_FILES=$(TOP_SLOW_LIBS)' --set 'FAST_LIB_FILES=$(TOP_FAST_LIBS)' \
   --set TOP_SDC=$(TOP_SDC_FUNC) --set SET_RC=$(ASAP7)/setRC.tcl \
   --set SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) --set CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) --set REPORT_DIR=$(TOP_DIR)/reports

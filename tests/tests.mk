@@ -94,3 +94,7 @@ mutant-proofs:
 	cd tests/formal && for task in $(FORMAL_TOP_TASKS); do \
 	  sby -f --prefix $(abspath $(FORMAL_DIR))/top_survivors top_survivors.sby $$task || exit 1; \
 	done
+
+# flow/lane/budget_arcs.py on a made-up lane: values as the budgets say, failures on bad SDC lines
+budget-arcs-check:
+	sh tests/budget/check.sh

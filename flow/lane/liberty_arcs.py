@@ -73,6 +73,8 @@ def main():
     parser.add_argument('--model-sdc', required=True)
     parser.add_argument('--max-transition', type=float, required=True, help='input transition limit, ps')
     parser.add_argument('--placed', action='store_true', help='an unrouted lane, whose view may lack arcs')
+    parser.add_argument('--budget', action='store_true',
+                        help='the arcs are budget arcs (flow/lane/budget_arcs.py), for the top\'s repair only')
     args = parser.parse_args()
 
     constraints, outputs, tree = read_arcs(args.arcs)
@@ -172,6 +174,10 @@ def main():
 
     header = ('/* Written by flow/lane/liberty_arcs.py from write_timing_model\'s view: arcs measured from the '
               'clock port, port limits from the budget */\n')
+    if args.budget:
+        header = ('/* Written by flow/lane/liberty_arcs.py from write_timing_model\'s view and the budget arcs of '
+                  f'{args.arcs}: the budget view that the top\'s flow repairs against, not a model of the lane; '
+                  'port limits from the budget */\n')
     with open(args.output, 'w') as handle:
         handle.write(header + ''.join(pieces))
     print(f'liberty_arcs: {len(used)} arcs written, clock latency {tree[0]:.1f} to {tree[1]:.1f} ps, '

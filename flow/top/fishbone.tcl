@@ -208,3 +208,169 @@ foreach port [setting FISHBONE_PORTS {st_ready ld_valid}] {
         puts "fishbone: [$net getName] from $port, $buffers buffers"
     }
 }
+
+# Broadcasts from the north region to the lanes
+# The op and twiddle broadcasts (ctl_*, tw_*) and the lane reset leave their flops in the north region
+# and reach the lanes' inner-edge pins, two lanes a row, down to row 0 about 350 um away. The lane's
+# SDC gives the top 600 ps from the lanes' mean clock edge for that wire. Repair built the first trees
+# for these nets against the lane's measured arcs, which have more room, as chains of small buffers
+# with fanouts of 6 to 14 (about 2.1 ps/um, 870 ps at row 0). Each such net gets a chain of strong
+# buffers down the spine instead, one a row at the rows' pin height, each driving its row's lane pins
+# and the next buffer; the loads outside the lanes stay on the driver's net.
+
+# The buffers between a lane pin and the first gate or flop behind it
+proc lane_pin_buffers {iterm} {
+    set found {}
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set inst [$driver getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            break
+        }
+        lappend found [$inst getName]
+        set net [[$inst findITerm A] getNet]
+    }
+    return [list $found $net]
+}
+
+proc pin_xy {iterm} {
+    lassign [$iterm getAvgXY] ok x y
+    if {!$ok} {
+        lassign [[$iterm getInst] getLocation] x y
+    }
+    return [list [expr {round($x)}] [expr {round($y)}]]
+}
+
+proc lane_chain {net lanes master} {
+    set block [ord::get_db_block]
+    lassign [driver_location $net] driver_x driver_y
+    # the spine's centre line, between the inner edges of the two lane columns
+    set west_edge 0
+    set east_edge 1e12
+    foreach lane $lanes {
+        set box [[$block findInst $lane] getBBox]
+        if {[$box xMin] < [[$block getDieArea] dx] / 2} {
+            set west_edge [expr {max($west_edge, [$box xMax])}]
+        } else {
+            set east_edge [expr {min($east_edge, [$box xMin])}]
+        }
+    }
+    set spine_x [expr {round(($west_edge + $east_edge) / 2.0)}]
+    # lane pins on this net by row, keyed by the lane's bottom edge; every row from the driver down to
+    # the farthest one with a load gets a buffer, so that a net to one lane is a repeater chain
+    set rows {}
+    set all_rows {}
+    foreach lane $lanes {
+        lappend all_rows [[[$block findInst $lane] getBBox] yMin]
+    }
+    set offset 0
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$inst getName] ni $lanes || ![$iterm isInputSignal]} {
+            continue
+        }
+        set row_y [[$inst getBBox] yMin]
+        dict lappend rows $row_y $iterm
+        set offset [expr {[lindex [pin_xy $iterm] 1] - $row_y}]
+    }
+    if {[dict size $rows] == 0} {
+        return 0
+    }
+    set lowest [tcl::mathfunc::min {*}[dict keys $rows]]
+    set chained {}
+    set input $net
+    set count 0
+    foreach row_y [lsort -integer -decreasing -unique $all_rows] {
+        if {$row_y < $lowest} {
+            continue
+        }
+        set pins [expr {[dict exists $rows $row_y] ? [dict get $rows $row_y] : {}}]
+        set node_y [expr {$row_y + $offset}]
+        if {[llength $pins] > 0} {
+            set sum_y 0
+            foreach iterm $pins {
+                incr sum_y [lindex [pin_xy $iterm] 1]
+            }
+            set node_y [expr {$sum_y / [llength $pins]}]
+        }
+        if {$node_y > $driver_y && [llength $pins] == 0} {
+            continue
+        }
+        set name "[$net getName]_lanes_$count"
+        regsub -all {[^A-Za-z0-9_]} $name _ name
+        set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+        $inst setLocation $spine_x $node_y
+        $inst setPlacementStatus PLACED
+        [$inst findITerm A] connect $input
+        set output [odb::dbNet_create $block ${name}_net]
+        [$inst findITerm Y] connect $output
+        foreach iterm $pins {
+            $iterm disconnect
+            $iterm connect $output
+        }
+        lappend chained $output
+        set input $output
+        incr count
+    }
+    foreach chained_net $chained {
+        $chained_net setDoNotTouch 1
+        lappend ::fishbone_nets $chained_net
+    }
+    return $count
+}
+
+set lane_patterns [setting FISHBONE_LANE_PINS]
+if {[llength $lane_patterns] > 0} {
+    set block [ord::get_db_block]
+    set fb_lanes {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "vpu_lane"} {
+            lappend fb_lanes [$inst getName]
+        }
+    }
+    set fb_lanes [lsort $fb_lanes]
+    set first [$block findInst [lindex $fb_lanes 0]]
+    set chains 0
+    set chain_buffers 0
+    set removed 0
+    foreach iterm [$first getITerms] {
+        set pin_name [[$iterm getMTerm] getName]
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set matched 0
+        foreach pattern $lane_patterns {
+            if {[string match $pattern $pin_name]} {
+                set matched 1
+            }
+        }
+        if {!$matched} {
+            continue
+        }
+        # the buffers in front of this pin on every lane, and the nets they start from
+        set buffers {}
+        set roots {}
+        foreach fb_lane $fb_lanes {
+            set lane_iterm [[$block findInst $fb_lane] findITerm $pin_name]
+            lassign [lane_pin_buffers $lane_iterm] found root
+            lappend buffers {*}$found
+            lappend roots [$root getName]
+        }
+        set buffers [lsort -unique $buffers]
+        if {[llength $buffers] > 0} {
+            remove_buffers {*}$buffers
+            incr removed [llength $buffers]
+        }
+        set nets [lsort -unique [lmap fb_lane $fb_lanes {[[[$block findInst $fb_lane] findITerm $pin_name] getNet] getName}]]
+        foreach net_name $nets {
+            incr chain_buffers [lane_chain [$block findNet $net_name] $fb_lanes \
+                [setting FISHBONE_LANE_BUFFER BUFx16f_ASAP7_75t_R]]
+            incr chains
+        }
+    }
+    puts "fishbone: $chains lane broadcast chains, $chain_buffers buffers, $removed synthesis buffers removed"
+}
