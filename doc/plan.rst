@@ -353,7 +353,7 @@ A root buffer beside the vclk pin, in the middle of the west edge, drives three 
 Each lane clock pin is driven by a buffer of its own beside it in the spine, so that its transition stays
 within the 30 ps for which the lane's view is written. Each lane has its own tree. The common target is
 the mean arrival at the lane clock pins plus the mean latency of the lane's registers, which the slow
-view records as measured on the routed lane at that transition (283.5 ps at SS on the current lane).
+view records as measured on the routed lane at that transition (282.9 ps at SS on lane v7).
 Until this was set up, the lane's views were written with no parasitics in the timer, which left out
 about 170 ps of the lane's clock and wire delay, and the top balanced to a latency the lane does not
 have (flat timing of top run 4 found the lane registers 215 ps after the north region's). Each top branch root (strip segment, north region,
@@ -524,6 +524,51 @@ north edge, facing the row channel, and turns the inner edge toward the spine in
 placement sees the same kinds of wire and differs only in length. The budgets are sized for the longest
 case (row 0 for the broadcast and tw_rdata, row 0 to row 3 for the crossbar, the east lane for loads and
 stores). Flat timing across both levels, at both corners, is the proof.
+
+How the top holds the budgets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane's measured view gives the top what the lane needs at each pin, which is less than its budget
+leaves: a ctl_ input only has to meet a pin flop behind two hold buffers, so the measured setup arc
+lets a broadcast arrive about 285 ps after the 600 ps budget at SS. Top run 8 was repaired against the
+measured views and used that room: in flat timing the ctl_ broadcast reached the row-0 pins at 872 ps,
+tw_ at 671 ps, the crossbar took 753 ps of the 700 ps xbo_data budget and a store path 644 ps of 600,
+and the worst flat path (ctl_imm into lane 1, -33.9 ps) was met in the top's own sign-off.
+
+The top's placement, tree, routing and ECO stages therefore time the lanes through a budget view of
+each corner (``flow/lane/budget_arcs.py``), which makes every arc of the measured view as strict as the
+budget, counted from the lane's clock pin through its mean register latency L at that corner:
+
+* input setup: period - setup uncertainty - L - maximum input delay (104.3 ps at SS for a 600 ps
+  budget, against a measured -182.5 ps for ctl_imm);
+* input hold: L + minimum input delay - hold uncertainty (167.6 ps at FF);
+* output, slow view only: L + period - setup uncertainty - maximum output delay (570.2 ps for
+  xbo_data at SS), written divided by the top SDC's late cell derate (543.0 ps), because the top
+  derates the lane's arcs like its own cells while a budget already holds the lane's variation. A
+  Liberty arc has one clock-to-output value for setup and hold, so the fast view keeps the measured
+  values, where hold binds.
+
+L is the mean clock arrival at the lane's registers from its clock pin in the routed lane, 282.9 ps at
+SS and 155.6 ps at FF for lane v7. Where the measured arc is stricter than the budget it stays. The
+top's sign-off and the hand-off read the measured views, so the top is signed off against what the
+lanes are. Flat timing reads both levels' netlists and parasitics, and its lane budget table fails on
+any lane, port group, corner and mode whose arrival, earliest change, slew or load is past its budget.
+
+The scheme leaves three gaps, each covered by sign-off or flat timing rather than by the flow. The
+slow view's budget clock-to-output is later than the lane's real one, so hold at SS on paths out of the
+lanes looks easier in the flow than it is (those paths start after several hundred ps of lane and top
+wire). The fast view keeps the measured clock-to-output, so the top is held to the lane as built for
+hold rather than to the 0 ps minimum output budget. The views are written in func, and in shift the
+top is timed through the same arcs.
+
+The broadcasts into the lanes' ctl_, tw_ and rst_n pins leave their flops in the north region and run
+down the spine to row 0, about 350 um. Repair buffered them as trees of small buffers with fanouts of 6
+to 14, about 2.1 ps/um. Each of these 130 nets (``flow/top/fishbone.tcl``) now gets a chain of BUFx16f
+down the spine centre line, one at every row at the height of the row's pins, each driving the two lane
+pins of its row and the next buffer; the loads outside the lanes stay on the driver's net, which repair
+buffers. With the budget views and ideal clocks, placement gave -84.9 ps (TNS -543 ps, ctl_imm into
+rows 0 and 1) without the chains and -12.1 ps (TNS -95.6 ps, lane xbo_data into the crossbar) with
+them.
 
 Store output budget
 ~~~~~~~~~~~~~~~~~~~

@@ -243,14 +243,14 @@ lane-abstract: $(LANE_ABSTRACT_STAGE)
 	$(LANE_STAGE) --name budget_view_$(call lane_corner,$(corner)) \
 	  --output $(LANE_ABSTRACT_DIR)/$(LANE)_budget_$(call lane_corner,$(corner)).lib \
 	  --log $(LANE_DIR)/logs/4_budget_view_$(call lane_corner,$(corner)).log \
-	  --inputs flow/lane/budget_arcs.py flow/lane/liberty_arcs.py $(LANE_SDC_FUNC) \
+	  --inputs flow/lane/budget_arcs.py flow/lane/liberty_arcs.py $(LANE_SDC_FUNC) $(TOP_SDC_FUNC) \
 	  $(LANE_ABSTRACT_DIR)/$(LANE)_$(call lane_corner,$(corner)).lib \
 	  $(LANE_ABSTRACT_DIR)/$(LANE)_$(call lane_corner,$(corner)).arcs.txt \
 	  $(LANE_ABSTRACT_DIR)/$(LANE)_$(call lane_corner,$(corner)).raw.lib \
 	  $(LANE_ABSTRACT_DIR)/$(LANE)_$(call lane_corner,$(corner)).sdc \
 	  -- sh -c 'python3 flow/lane/budget_arcs.py $(LANE_ABSTRACT_DIR)/$(LANE)_$(call lane_corner,$(corner)).arcs.txt \
 	  $(LANE_SDC_FUNC) $(LANE_ABSTRACT_DIR)/$(LANE)_budget_$(call lane_corner,$(corner)).arcs.txt \
-	  --outputs $(if $(filter SS,$(corner)),budget,measured) && \
+	  --outputs $(if $(filter SS,$(corner)),budget,measured) --top-sdc $(TOP_SDC_FUNC) && \
 	  python3 flow/lane/liberty_arcs.py $(LANE_ABSTRACT_DIR)/$(LANE)_$(call lane_corner,$(corner)).raw.lib \
 	  $(LANE_ABSTRACT_DIR)/$(LANE)_budget_$(call lane_corner,$(corner)).arcs.txt \
 	  $(LANE_ABSTRACT_DIR)/$(LANE)_budget_$(call lane_corner,$(corner)).lib \

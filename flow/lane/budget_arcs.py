@@ -11,6 +11,11 @@ mean register latency L of the same file:
   input hold        L + min input delay - hold uncertainty
   output (late)     L + period - setup uncertainty - max output delay
 
+The top's SDC derates every cell delay late, the lane's arcs among them. A measured value needs that,
+as the lane's own cells do in flat timing, but a budget already holds the lane's variation, so a budget
+clock-to-output value is written divided by the top's late cell derate (--top-sdc), and the top reads
+it back as the budget. Setup and hold values are checks, which the derate leaves alone.
+
 A Liberty arc has one clock-to-output value for both checks, so the outputs keep their measured values
 with --outputs measured (the fast view, where hold binds) and take the budget with --outputs budget (the
 slow view, where setup binds). Every set_input_delay and set_output_delay of the SDC must be parsed, and
@@ -81,6 +86,18 @@ def read_budgets(path):
     return period, uncertainty, budgets, constants
 
 
+def late_cell_derate(path):
+    found = []
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r'\s*set_timing_derate\s+-late\s+([0-9.]+)\s+-cell_delay\s*$', line)
+            if match:
+                found.append(float(match.group(1)))
+    if len(found) != 1:
+        sys.exit(f'{path}: expected one design-wide set_timing_derate -late X -cell_delay, found {len(found)}')
+    return found[0]
+
+
 def budget_of(budgets, direction, side, port):
     value = None
     for entry_direction, entry_side, entry_value, patterns in budgets:
@@ -95,7 +112,9 @@ def main():
     parser.add_argument('sdc', help='the lane SDC that holds the budgets')
     parser.add_argument('output')
     parser.add_argument('--outputs', choices=('budget', 'measured'), required=True)
+    parser.add_argument('--top-sdc', required=True, help='the top SDC whose late cell derate the view meets')
     args = parser.parse_args()
+    derate = late_cell_derate(args.top_sdc)
 
     period, uncertainty, budgets, constants = read_budgets(args.sdc)
     lines = open(args.arcs).read().splitlines()
@@ -143,7 +162,7 @@ def main():
                 continue
             value = late
             if args.outputs == 'budget':
-                value = max(late, latency + period - uncertainty['setup'] - delay)
+                value = max(late, (latency + period - uncertainty['setup'] - delay) / derate)
                 if value > late:
                     changed['output'] += 1
                     largest['output'] = max(largest['output'], value - late)
@@ -156,7 +175,8 @@ def main():
         sys.exit(f'budget_arcs: no budget in {args.sdc} for measured ports {sorted(missing)}')
 
     header = (f'# Written by flow/lane/budget_arcs.py from {args.arcs} and the budgets of {args.sdc}: '
-              f'the stricter of measured and budget, register latency {latency:.1f} ps, outputs {args.outputs}')
+              f'the stricter of measured and budget, register latency {latency:.1f} ps, outputs {args.outputs}, '
+              f'budget outputs divided by the late cell derate {derate} of {args.top_sdc}')
     with open(args.output, 'w') as handle:
         handle.write('\n'.join([header] + written) + '\n')
     print(f'budget_arcs: {args.output}: latency {latency:.1f} ps; budget over measured on '
