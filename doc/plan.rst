@@ -530,7 +530,7 @@ How the top holds the budgets
 
 The lane's measured view gives the top what the lane needs at each pin, which is less than its budget
 leaves: a ctl_ input only has to meet a pin flop behind two hold buffers, so the measured setup arc
-lets a broadcast arrive about 285 ps after the 600 ps budget at SS. Top run 8 was repaired against the
+lets a broadcast arrive 286.8 ps after the 600 ps budget at SS. Top run 8 was repaired against the
 measured views and used that room: in flat timing the ctl_ broadcast reached the row-0 pins at 872 ps,
 tw_ at 671 ps, the crossbar took 753 ps of the 700 ps xbo_data budget and a store path 644 ps of 600,
 and the worst flat path (ctl_imm into lane 1, -33.9 ps) was met in the top's own sign-off.
@@ -563,12 +563,15 @@ top is timed through the same arcs.
 
 The broadcasts into the lanes' ctl_, tw_ and rst_n pins leave their flops in the north region and run
 down the spine to row 0, about 350 um. Repair buffered them as trees of small buffers with fanouts of 6
-to 14, about 2.1 ps/um. Each of these 130 nets (``flow/top/fishbone.tcl``) now gets a chain of BUFx16f
-down the spine centre line, one at every row at the height of the row's pins, each driving the two lane
-pins of its row and the next buffer; the loads outside the lanes stay on the driver's net, which repair
-buffers. With the budget views and ideal clocks, placement gave -84.9 ps (TNS -543 ps, ctl_imm into
-rows 0 and 1) without the chains and -12.1 ps (TNS -95.6 ps, lane xbo_data into the crossbar) with
-them.
+to 14, about 2.1 ps/um. These nets (114 broadcasts and the 16 per-lane twiddle enables) now get a chain
+of BUFx16f down the spine centre line (``flow/top/fishbone.tcl``), one buffer at every row from the
+driver down to the farthest load, at the height of the row's pins. Each buffer drives its row's lane
+pins and the next buffer, and the loads outside the lanes stay on the driver's net, which repair
+buffers. The chains are kept through repair_design only, so that timing repair may size them. With the
+budget views and ideal clocks (the timer then places the lane registers through the view's clock-tree
+path), placement gave -84.9 ps (TNS -543 ps, ctl_imm into rows 0 and 1) without the chains and
+-12.1 ps (TNS -95.6 ps, lane xbo_data into the crossbar) with them, both before the derate correction
+above.
 
 Store output budget
 ~~~~~~~~~~~~~~~~~~~
