@@ -88,6 +88,13 @@ opt_clean -purge
 hilomap -singleton -hicell {*}[setting TIEHI_CELL "TIEHIx1_ASAP7_75t_R H"] -locell {*}[setting TIELO_CELL "TIELOx1_ASAP7_75t_R L"]
 insbuf -buf {*}[setting BUFFER_CELL "BUFx2_ASAP7_75t_R A Y"]
 
+# Stable names and order
+# The feedthrough buffers come in the order of the module's connections, which differs from run to
+# run, and so did the netlist's names and the placement behind it. The buffers take names from their
+# nets, and the netlist is written sorted.
+autoname {c:*insbuf*} {w:*insbuf*}
+sort
+
 # Reports
 check -assert -mapped
 set macro_liberty_args {}
