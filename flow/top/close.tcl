@@ -118,18 +118,26 @@ proc slew_misses {} {
 }
 
 # Lane outputs over the load limit
-set pin_buffers 0
-for {set index 0} {$index < 8} {incr index} {
-    foreach pin [get_pins u_lane$index/* -filter "direction == output"] {
-        set net [get_nets -quiet -of_objects $pin]
-        if {$net eq ""} continue
-        set cap [net_cap $net]
-        if {$cap > $margin * $lane_cap} {
-            note [format "%s drives %.1f fF" [get_full_name $pin] [expr {$cap * 1e15}]]
-            incr pin_buffers [pin_buffer $pin [setting LANE_OUTPUT_BUFFER BUFx4f_ASAP7_75t_R]]
+# The margin on load is wider than on transition: on top run 9 a lane output that the flow's extraction
+# put under 90% of the 20 fF limit read 20.24 fF in sign-off's. The check runs again after the sizing
+# below, which can upsize a lane output's first load.
+set cap_margin [expr {1.0 - [setting CLOSE_CAP_MARGIN 20] / 100.0}]
+proc lane_output_buffers {} {
+    set count 0
+    for {set index 0} {$index < 8} {incr index} {
+        foreach pin [get_pins u_lane$index/* -filter "direction == output"] {
+            set net [get_nets -quiet -of_objects $pin]
+            if {$net eq ""} continue
+            set cap [net_cap $net]
+            if {$cap > $::cap_margin * $::lane_cap} {
+                note [format "%s drives %.1f fF" [get_full_name $pin] [expr {$cap * 1e15}]]
+                incr count [pin_buffer $pin [setting LANE_OUTPUT_BUFFER BUFx4f_ASAP7_75t_R]]
+            }
         }
     }
+    return $count
 }
+set pin_buffers [lane_output_buffers]
 
 # Transition misses: size up weak drivers first
 set strong [dict create BUF [setting STRONG_BUFFER BUFx8_ASAP7_75t_R] INV [setting STRONG_INVERTER INVx8_ASAP7_75t_R]]
@@ -187,6 +195,7 @@ note "$pin_buffers lane output buffers, $resized drivers sized up, $moved strip 
 unset_case_analysis [get_ports scan_en]
 repair_timing -setup -setup_margin [setting SETUP_MARGIN 0] -sequence "sizeup,swap,vt_swap"
 repair_timing -hold -hold_margin [setting HOLD_MARGIN 0] -max_buffer_percent [setting HOLD_BUFFER_PERCENT 30]
+note "[lane_output_buffers] lane output buffers after sizing"
 
 # Legalize the new, resized and moved cells only
 set locked {}

@@ -40,6 +40,63 @@ set keep [setting SKEW_KEEP 15]
 set hold_keep [setting SKEW_HOLD_KEEP -10]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# Port registers
+# The vclk registers on paths from or to the ports must stay within 5% of the period of their mean clock arrival
+# at every corner (sign-off's port skew). Top run 9 delayed two store head registers, which drive
+# st_data, to 52.3 ps over the mean against 50.9 ps, so such a register is delayed only while it keeps a
+# margin inside that window at SS, where the delay step is largest.
+set vclk_registers [dict create]
+foreach cell [all_registers -clock vclk -cells] {
+    dict set vclk_registers [get_full_name $cell] 1
+}
+set port_registers [dict create]
+foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 100000 \
+                  -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {![get_property $pin is_port]} {
+        set name [get_full_name [get_cells -of_objects $pin]]
+        if {[dict exists $vclk_registers $name]} {
+            dict set port_registers $name 1
+        }
+    }
+}
+foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 \
+                  -endpoint_path_count 100000 -unique_paths_to_endpoint] {
+    set pin [get_property $path startpoint]
+    if {![get_property $pin is_port]} {
+        set name [get_full_name [get_cells -of_objects $pin]]
+        if {[dict exists $vclk_registers $name]} {
+            dict set port_registers $name 1
+        }
+    }
+}
+# Late clock arrival of a register pin at the slow corner, in ps
+proc clock_arrival {pin} {
+    set late [get_property $pin arrival_max_rise]
+    if {$late eq "" || ![string is double $late] || abs($late) > 1e20} {
+        return ""
+    }
+    return $late
+}
+set port_arrivals {}
+foreach name [dict keys $port_registers] {
+    set pin [get_pins -quiet $name/CLK]
+    if {$pin eq ""} continue
+    set arrival [clock_arrival $pin]
+    if {$arrival ne ""} {
+        lappend port_arrivals $arrival
+    }
+}
+if {[llength $port_arrivals] == 0} {
+    error "skew: no port registers found"
+}
+set port_mean [expr {[tcl::mathop::+ {*}$port_arrivals] / double([llength $port_arrivals])}]
+set period [get_property [get_clocks vclk] period]
+set port_window [expr {0.05 * $period - [setting SKEW_PORT_MARGIN 8]}]
+puts [format "skew: %d port registers, mean clock arrival %.1f ps, window +%.1f ps" \
+    [llength $port_arrivals] $port_mean $port_window]
+
 set leaves [dict create]
 set done [dict create]
 set skipped 0
@@ -71,6 +128,13 @@ foreach end $ends {
         continue
     }
     dict set done [get_full_name $cell] 1
+    if {[dict exists $port_registers [get_full_name $cell]]
+        && [clock_arrival $clock_pin] + $step > $port_mean + $port_window} {
+        puts [format "skew: %s left, a port register at %.1f ps" [get_full_name $cell] \
+            [clock_arrival $clock_pin]]
+        incr skipped
+        continue
+    }
     if {$out_slack < $step + $keep || $hold_slack < $step + $hold_keep} {
         puts [format "skew: %s left, outputs %+.1f ps, hold %+.1f ps" [get_full_name $cell] $out_slack $hold_slack]
         incr skipped
