@@ -205,6 +205,12 @@ time. Flat timing's lane budget table has a control run of its own (``make flat-
 which cuts the input limits of the lane's view to 1 ps and must then see every lane input row fail on
 slew.
 
+The budget views that the top's flow repairs against are written by ``flow/lane/budget_arcs.py``, and
+``tests/budget/check.sh`` (in CI) runs it on a made-up lane: the setup, hold and clock-to-output values
+must come out as the budget formulas give them, the stricter measured value must stay, and an SDC line
+the script cannot read or a port without a budget must fail it. The check failed, as it should, with
+the sign of the hold formula flipped and with the division by the top's derate left out.
+
 The scan simulation (``tests/scan/``) builds the final netlists with the kit's cell models in
 Verilator, shifts a seeded pattern through every chain for twice the longest chain, lowers scan_en for
 one capture edge with scan_mode held at 1, and shifts out. Every flop that the scripts can predict is

@@ -23,11 +23,15 @@ setup +20.9 ps, hold +5.7 ps, power 6.20 mW). The top: on top run 8 (build/barro
 no transition or load miss, no DRC marker in the deck's windows, LVS, equivalence, gate simulation,
 mutants, power 57.4 mW, IR 0.32%). `signoff/pending` is empty.
 
-The design is **not closed across the hierarchy**: flat timing of both final netlists fails at func SS
-(-33.9 ps, the ctl_imm broadcast from the north region into lane 1, which the top's sign-off reads
-through the lane view as met), and the lane budget table is over on timing in 17 to 22 rows a mode and
-corner (ctl_, tw_ and xbo_data late, the early side of xbi_data at FF); every slew and load row is
-within its budget. The release runs are in Release 1.0.
+The design is **not closed across the hierarchy**. On top run 8 (the release layout) flat timing of
+both final netlists fails at func SS (-33.9 ps, the ctl_imm broadcast into lane 1, which the top's
+sign-off reads through the lane view as met), and the lane budget table is over in 17 to 22 rows a
+mode and corner. Top run 9 (build/barrow_vpu_9, d033f66) repairs the top against budget views of the
+lane and gives the lane broadcasts buffer chains: its flat timing reaches -2.4 ps (st_ready into a
+store slice, the same path and figure as its sign-off) with 5, 1, 9 and 1 budget rows over, but its own
+sign-off fails on four small items (runs/top_trials_9.rst), and its lane came from a synthesis that did
+not repeat. The closing run from a clean checkout (lane v8, SIGNOFF PASS vpu_lane; top run 10) is under
+way. The release runs are in Release 1.0.
 
 ## Targets and results
 
@@ -49,6 +53,7 @@ Figures come from the runs named in the last column; `runs/README.md` lists ever
 | Top setup, routed | 0 ps | SS +4.7 ps, TT +115.3 ps, FF +176.2 ps; shift SS +25.2 ps | top sign-off 8, f17165d (PASS) |
 | Top hold, routed | 0 ps | +8.9 ps (worst, SS), +9.9 ps at FF, +14.9 ps at TT | top sign-off 8, f17165d |
 | Flat timing, both levels | 0 ps, lane budgets held | func SS -33.9 ps, func FF +176.2 ps, shift SS +25.2 ps; hold +6.0 ps; lane budget table over on timing in 17 to 22 rows, slew and load within | make flat-timing, build/flat8, f17165d |
+| Flat timing, top run 9 (budget views) | 0 ps, lane budgets held | func SS -2.4 ps (st_ready, not a lane path), func FF +170.1 ps, shift SS +15.8 ps; hold +6.0 ps; budget rows over 5 / 1 / 9 / 1 (ctl_ and tw_ at row 0 up to 21.3 ps, one st_data load, tw_rdata in shift) | make flat-timing, build/flat9, d033f66 |
 | Outline | 1.8:1, long west edge | 259.650 x 467.370 um, 1.8000 | check_floorplan_top on run 8, PASS |
 | Channels between lanes | 12 um at most | 11.86 to 11.90 um, cell-free | check_floorplan_top on run 8 |
 | SLVT | 25% of cells at most | 0% at both levels (no SLVT library is loaded) | floorplan checks on the final layouts |
@@ -76,52 +81,57 @@ and levels. The scan simulation passes on the final netlists, and both floorplan
 layouts (f17165d); the four-state reset and latency benches pass on the RTL, which has not changed
 since d1fdbab.
 
-Done in this session, with the run that shows it (runs/top_trials_8.rst):
+Done in this session, with the run that shows it (runs/top_trials_9.rst):
 
-* The flow read the SPEF after the SDC in its ECO, skew and final stages, so the SDC's port budgets took
-  a reference register chosen on unannotated wires, 13 ps early of the extracted mean: the flow read
-  -3.8 ps where sign-off read -12.0 ps on run 6s. With the parasitics first, the flow's report of the
-  same layout reads -12.01 ps, as sign-off does (78f1113).
-* A closing ECO stage in two rounds (flow/top/close.tcl): buffers beside lane output pins over 90% of
-  their load limit, weak drivers of transition misses sized up, strip-end buffers moved to the strip
-  edge, setup sizing and hold, routing only the nets that change. Its trial on run 6s (run 6c) cleared
-  every transition and load miss in sign-off.
-* The useful-skew stage may take a data input 10 ps below zero of hold (the repair after it mends the
-  path), which let it delay the dispatcher's load counters.
-* A last-fix stage (flow/top/fix.tcl, list in flow/top/fixes.txt with the sign-off run of each line):
-  it routed the clock net at the V1.S.2 marker again with its cut kept away (the router had put a
-  VIA12 19 nm corner to corner from a V1 inside an ICGx8DC gate), and sized the vrst_n input buffer for
-  the shift-mode bound (-0.2 ps at SS in the partial sign-off).
-* Top run 8, made by `make` alone from the committed files in its own folder: placement and the tree
-  repeat run 6 exactly; final extraction +4.3 ps at SS; sign-off PASS (above).
-* Flat timing 8 (build/flat8): every lane pin's slew and load is now within its budget.
-* Hand-off views rebuilt by make handoff at 1c9dddc from run 8, top sign-off 8, lane sign-off 8 and flat
-  timing 8: 74 files in build/handoff with MANIFEST.csv.
-* Release runs of both levels pass (Release 1.0 below).
-* CI from a fresh clone with an empty HOME passed in 18 min 47 s at ef273d0 (a local run of .ci/run).
+* The top's flow now repairs against budget views of the lane (flow/lane/budget_arcs.py): each arc of
+  the measured view made as strict as the lane SDC's budget, counted through the lane's mean register
+  latency, with the budget clock-to-output divided by the top's late derate. Synthesis, sign-off, flat
+  timing and the hand-off keep the measured views. tests/budget/check.sh (in CI) checks the values and
+  fails on an unparsed SDC line, a port without a budget, a flipped hold formula or a missing derate.
+* The 130 nets into the lanes' ctl_, tw_ and rst_n pins get a BUFx16f chain down the spine, one buffer
+  a row (flow/top/fishbone.tcl). Placement with the budget views went from -84.9 ps without the chains
+  to -9.5 ps with them.
+* Top run 9 (make top-gds, build/barrow_vpu_9): flow -30.6 ps against the budgets at the end, where run 8
+  had used up to 272 ps past them. Sign-off FAIL with 26 passed (port skew 52.3 ps against 50.9, one
+  lane output at 20.24 fF, st_ready -2.4 ps, run 8's V1.S.2 marker at the same place). Flat timing
+  -2.4 ps, the same path as sign-off; ctl_ at row 0 from 872 to 620 ps, xbo_data within its budget, the
+  early side at FF within.
+* The skew stage keeps port registers inside the port-skew window, and the closing stage buffers lane
+  outputs above 80% of their load limit and checks again after its sizing (0accb35), for the two
+  sign-off misses of run 9 that came from the flow.
+* Lane synthesis did not repeat: the feedthrough buffers came in a different order each run, so a
+  clean checkout rebuilt a different lane, and this was why lane placements of one commit differed.
+  Synthesis now names those buffers after their nets and sorts the design (5a370bf); six syntheses and
+  two placements came out identical.
+* Lane v8 from a clean checkout (empty build folder, 5a370bf): SIGNOFF PASS vpu_lane, 28 passed, setup
+  +18.4 ps, hold +3.1 ps, record within 2%.
+* An independent review of the budget views (doc/design_review.rst, Review of the budget views): two
+  high, five medium and three low findings, each answered; the derate fix came from it.
 
 Open, each with its best figure and cause:
 
-* Flat timing (build/flat8): func SS -33.9 ps on the ctl_imm broadcast from the north region into
-  lane 1, which the top's sign-off reads through the lane view as met, so the 2% agreement between the
-  two is not met on that path. Region latency means at SS run from 594.8 ps (north) to 678.3 ps
-  (lane 5). The lane budget table is over on timing in 18, 17, 22 and 18 rows (func SS, func FF, shift
-  SS, shift FF): ctl_ up to 872 ps against 600, tw_ up to 671 against 600, xbo_data up to 753 against
-  700, and at FF the early (hold) side of xbi_data at about 3 ps against the 20 ps minimum. Meeting it
-  needs a faster broadcast and crossbar stage at the top or budgets renegotiated with a new lane run.
-  On the worst path, ctl_imm_q reaches the pins of the row-0 lanes 870 ps after its clock edge through
-  ten buffers and inverters down the spine, and the lane's own hold buffers on the pin add 95 ps more inside it.
+* Top sign-off on a reproducible layout. Run 8 (the release) passes, and its lane v7 can no longer be
+  rebuilt (its synthesis did not repeat). Run 9 fails on four small items (above); two of them came
+  from the flow and are fixed in it, st_ready into slice 15 misses by 2.4 ps, and the V1.S.2 marker
+  beside the north region's ICGx8DC gate needs its last-fix line again if it recurs. Top run 10 on lane
+  v8, from a clean checkout with these stages, had reached its first ECO round at the end of this
+  session; its sign-off, flat timing and the hand-off from it are the closing run.
+* Lane budgets in flat timing (build/flat9): the broadcast to the row-0 lanes is 19.5 ps (ctl_) and
+  21.3 ps (tw_) over its 600 ps budget, because each chain hop takes 100 to 130 ps of wire at SS; the
+  chains' layers are not chosen. In shift the tw_rdata rows are over (up to 798 against 600 ps)
+  because the shift SDC lacks the two-cycle exception of the twiddle read that func has.
+* The top's sign-off through the measured views reads lane-boundary paths more kindly than flat
+  timing by up to about 49 ps (run 8's ctl_imm path): the lane's own clock is derated in flat timing and
+  not inside the view, and the lane registers sit 12.6 ps earlier behind their pin in flat timing than
+  the view says. The budget views leave the lanes' margin to cover it; no correlation report is written.
 * The ECO stages time the functional mode only; the shift-mode miss of run 8 was found by sign-off and
   mended by the last-fix list. The DRC deck draws 245 of the die's 1,222 windows, so a marker outside
   them is not seen.
-* Lane placement does not repeat exactly between runs at 8 threads (four runs of one commit gave WNS
-  from +1.6 to +9.2 ps); not traced. The top's placement and tree repeated exactly (runs 6 and 8).
 * Mutants: the five earlier survivors are proved by SBY (make mutant-proofs, with a bad-input run for
   each, passing on d1fdbab); the two lane survivors from the twiddle read change are proved only under
   an assumption on the crossing's reset timing, which is not itself proved.
-* The clean-checkout repeat of `make signoff` has not been run. Run 8 was made by `make top-gds` in a
-  kept build folder; its stages are the committed ones, and each stage started from the flow as it
-  stood then (runs/top_trials_8.rst names the commits).
+* The clean-checkout repeat of `make signoff` has not finished: lane v8 is built and signed off from a
+  clean checkout, the top (run 10) is not.
 * The locked cells limits are twice the specification's estimates (vpu_lane 56,000 against about
   28,000, barrow_vpu 36,000 against 18,000), so the size check is looser than the specification.
 
@@ -143,7 +153,9 @@ shift FF setup and hold at every corner pass. `signoff/pending` is empty; the it
 listed above. The hand-off views in build/handoff come from the same databases (make handoff at
 1c9dddc, 74 files with MANIFEST.csv). The clean-checkout repeat of `make signoff` that the release
 calls for was not run: run 8 was made by `make top-gds` from the committed files in a kept build
-folder, and its figures are those of the table above.
+folder, and its figures are those of the table above. The lane synthesis of that time did not repeat
+(fixed in 5a370bf), so a checkout of 1c9dddc no longer rebuilds lane v7 or run 8 exactly; the release
+databases are the ones named above, and the next release comes from the clean-checkout closing run.
 
 ## Using the repository
 
@@ -154,7 +166,7 @@ platform at `$FLOW_HOME/platforms/asap7`.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command (about 20 minutes, its steps side by side): model self-test and case check, lint in Yosys and Verilator, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the lane flow through placement with its floorplan check and the gate on unconstrained endpoints, unmatched constraints, macros and supplies, the top placed on the placed lane's abstract with its floorplan check, and `signoff run --early` on both placed databases |
-| `make` | Every result from the committed files: both levels through GDS and the lane's abstract, the top with two ECO rounds, the useful-skew stage, two closing rounds and the last-fix list (`TOP_ECO=5`) |
+| `make` | Every result from the committed files: both levels through GDS and the lane's abstract and budget views, the top (repaired against the budget views) with two ECO rounds, the useful-skew stage, two closing rounds and the last-fix list (`TOP_ECO=5`) |
 | `make handoff` | The hand-off views of both levels in build/handoff: GDS, LEF, Liberty at SS, TT and FF (one corner a session), netlist, SPEF and SDC |
 | `make tests` | The project's own checks on the RTL and stand-in netlists: scan shift, four-state reset, latency, and the SBY proofs of the surviving mutants (`make mutant-proofs`, about 14 minutes) |
 | `make flat-timing` | Flat timing of both final netlists with extracted parasitics, SS and FF, func and shift |

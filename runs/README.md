@@ -65,3 +65,12 @@ beside this file.
 | top run 8 last fixes (fixes.txt) | f17165d | barrow_vpu | GDS (flow's extraction) | +4.3 | 0 | +11.5 (SS), +9.9 (FF) | 0 | 0 (router) | | top_trials_8.rst |
 | flat timing 8 | f17165d, lane sign-off 8 | both | final netlists, SS and FF, func and shift | -33.9 | -193.7 | +6.0 (FF) | | | | flat_timing_excerpt.txt |
 | top sign-off 8 (--record) | f17165d | barrow_vpu | GDS, full sign-off: SIGNOFF PASS barrow_vpu (29 checks) | +4.7 | 0 | +8.9 (SS), +9.9 (FF) | 0 | 0 | 7,965 | top_trials_8.rst, top_signoff_8_excerpt.txt |
+| top trial 9b (budget views, no lane chains) | 193d481 | barrow_vpu | placement | -84.9 | -542.9 | | | | | top_trials_9.rst |
+| top trial 9a (budget views, lane chains, before the derate correction) | 193d481 | barrow_vpu | placement | -12.1 | -95.6 | | | | | top_trials_9.rst |
+| top run 9 place, cts | d033f66 | barrow_vpu | placement, clock tree (budget views) | -49.3 | -736.7 | +11.4 (SS), +7.8 (FF) | | | | top_trials_9.rst |
+| top run 9 grt | d033f66 | barrow_vpu | global route (budget views) | -56.2 | -1,953.6 | +5.1 (SS), -12.5 (FF) | 0 | | | top_trials_9.rst |
+| top run 9 route to the last closing round | d033f66 | barrow_vpu | GDS, flow's extraction through the budget views | -30.6 | -193.0 | +11.5 (SS), +9.3 (FF) | 0 | 0 (router) | | top_trials_9.rst |
+| top sign-off 9 | d033f66 (sign-off files of 0accb35) | barrow_vpu | GDS, full sign-off (FAIL: drc 1 V1.S.2, slack, clocks port skew 52.3 ps, electrical 1 pin 20.24 fF; 26 passed) | -2.4 | -2.4 | +7.7 (SS) | 0 | 1 (V1.S.2) | 8,097 | top_trials_9.rst |
+| flat timing 9 | d033f66, lane sign-off 8 | both | final netlists, SS and FF, func and shift (budget rows over 5, 1, 9, 1) | -2.4 | -2.4 | +6.0 (FF) | | | | flat_timing_9_excerpt.txt |
+| lane v8 (clean checkout, stable synthesis) | 5a370bf | vpu_lane | GDS, flow's extraction | +18.4 | 0 | +3.1 (FF) | 0 | 0 (router) | | top_trials_9.rst |
+| lane sign-off v8 (clean checkout, build/signoff/vpu_lane_v8 of that checkout) | 5a370bf | vpu_lane | full sign-off: SIGNOFF PASS vpu_lane (28 checks) | +18.4 | 0 | +3.1 (FF) | 0 | 0 | 3,967 | top_trials_9.rst |
