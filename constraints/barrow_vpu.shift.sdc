@@ -96,3 +96,11 @@ set response_capture [get_cells {u_cdc.u_ack_sync.first_stage$* u_cdc.u_in_reset
 set_max_delay 1017 -ignore_clock_latency -from $response_launch -to $response_capture
 # No hold relation between the unrelated clocks
 set_false_path -hold -from $response_launch -to $response_capture
+
+# Twiddle read-back, lanes to dispatcher (vclk)
+# The functional read-back has two cycles, as in functional mode; the lane's tw_rdata budget counts
+# them in both modes.
+set twiddle_read_pins [get_pins {u_lane*/tw_rdata*}]
+set twiddle_read_capture [get_pins {u_dispatch.host_resp_rdata_q*/D}]
+set_multicycle_path -setup 2 -through $twiddle_read_pins -to $twiddle_read_capture
+set_multicycle_path -hold 1 -through $twiddle_read_pins -to $twiddle_read_capture

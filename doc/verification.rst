@@ -67,7 +67,7 @@ Assertions
 ----------
 
 The dispatcher takes a lane's tw_rdata into host_resp_rdata_q two edges after the lane loads it, and
-the SDC times those paths over two cycles. That is only safe while nothing on them moves at the edge in
+the SDC of both modes times those paths over two cycles. That is only safe while nothing on them moves at the edge in
 between. An assertion in ``vpu_dispatch`` checks this at every edge at which host_resp_rdata_q takes a
 twiddle word. Neither the tw_rdata of any lane nor host_offset_q (which selects the lane and the half)
 may have changed at the edge before. It sits in the RTL rather than in the testbench, because the bench must not
