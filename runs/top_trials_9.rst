@@ -211,9 +211,14 @@ and it takes the skew and closing changes of 0accb35.
 Next
 ----
 
-* The broadcast to row 0 is about 20 ps over at the flop-to-pin wire: each chain hop takes 100 to
-  130 ps. The chains run on whatever layer global routing gives them; routing them on M6 and M7 (or
-  giving global routing a share of timing-critical nets) is the next thing to try.
+* The broadcast to row 0 is about 20 ps over at the flop-to-pin wire: each chain hop takes 89 to
+  125 ps in flat timing (BUFx16f driving 35 to 37 fF, of which about 90 ps is the wire). Decoding the
+  wires of the 472 chain nets in run 9's final layout puts 17% of their length on M3 and 27% on M4,
+  against 25% on M7. With the platform's per-um values a 111 um hop has about 70 ps of wire delay on
+  M3 and about 25 ps on M7, so keeping the chains on M5 to M7 would take well over 100 ps off row 0.
+  The flow has no per-net layer range (set_min_layer and set_max_layer act on the whole block), so this
+  needs a first global route of the chain nets alone on M5 to M7 (set_nets_to_route) before the rest.
+  The flop's own QN into an INVx2 (60 ps at 119 ps of slew) is the other slow stage.
 * The two-cycle exception of the twiddle read in the shift SDC as well, with the same testbench
   assertion, so that the shift table reads the path as the func one does.
 * The closing run from a clean checkout (lane v8 and top run 10, below in runs/README.md).
