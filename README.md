@@ -107,6 +107,8 @@ Done in this session, with the run that shows it (runs/top_trials_9.rst):
   +18.4 ps, hold +3.1 ps, record within 2%.
 * An independent review of the budget views (doc/design_review.rst, Review of the budget views): two
   high, five medium and three low findings, each answered; the derate fix came from it.
+* CI from a fresh clone with an empty HOME passed in 16 min 34 s at 57b5098 (a local run of .ci/run,
+  beside a top run on 8 cores).
 
 Open, each with its best figure and cause:
 
