@@ -204,9 +204,14 @@ gave an identical database (2_pdn.odb and 3_place.odb compared byte for byte).
 Lane v8 is ``make lane-gds lane-abstract`` from an empty build folder at 5a370bf. Its flow ends at
 +18.4 ps setup at SS and +3.1 ps hold at FF, and ``signoff run signoff/vpu_lane.toml -j 6`` in that
 checkout gives SIGNOFF PASS vpu_lane (28 passed, the record check within 2% of runs/signoff.csv on its
-16 figures; setup +18.4 ps, hold +3.1 ps, 3,966.5 um2, 6.21 mW). Top run 10 is being made on lane v8 in
-the same checkout by ``make top-gds``; it had reached the first ECO round when this record was written,
-and it takes the skew and closing changes of 0accb35.
+16 figures; setup +18.4 ps, hold +3.1 ps, 3,966.5 um2, 6.21 mW). Top run 10 was made on lane v8 in the same
+checkout by ``make top-gds``, with the skew and closing changes of 0accb35. Its skew stage left the
+store head registers of slice 9 alone as port registers (1,795 port registers, mean 639.1 ps). Its first
+closing round stopped in detailed routing with DRT-1231 on
+u_crossbar.g_lane[3].g_sample[1].sample_q[3]/SI, a pin that the stage had not touched; the closing
+stage now routes every signal wire again from its guides when that happens, which has not run yet.
+A trial global route of run 9's tree database with M3 made scarcer in the spine (region adjustment
+0.8), to push the long vertical nets up, had not finished after 45 minutes and was stopped.
 
 Next
 ----

@@ -240,7 +240,23 @@ dict for {name net} $changed_nets {
 note "[dict size $changed_nets] nets to route again, $destroyed wires destroyed"
 close $log
 global_route -end_incremental -allow_congestion -congestion_report_file [report_file close_congestion.rpt]
-detailed_route -output_drc [report_file close_drc.rpt] -drc_report_iter_step 5 -verbose 1
+# On top run 10 the router stopped with DRT-1231 (a pin without access point) on a crossbar flop's scan
+# input that the stage had not touched. Then every signal wire is destroyed and the router works from the
+# guides, which the incremental global route kept, as the ECO stage does.
+if {[catch {detailed_route -output_drc [report_file close_drc.rpt] -drc_report_iter_step 5 -verbose 1} message]} {
+    puts "close: detailed_route stopped ($message), every signal wire is routed again from its guides"
+    set destroyed 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr destroyed
+        }
+    }
+    puts "close: wires of $destroyed nets destroyed, guides kept"
+    detailed_route -output_drc [report_file close_drc.rpt] -drc_report_iter_step 5 -verbose 1
+}
 check_antennas -report_file [report_file close_antennas.txt]
 
 write_db [setting OUTPUT]

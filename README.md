@@ -116,8 +116,11 @@ Open, each with its best figure and cause:
   rebuilt (its synthesis did not repeat). Run 9 fails on four small items (above); two of them came
   from the flow and are fixed in it, st_ready into slice 15 misses by 2.4 ps, and the V1.S.2 marker
   beside the north region's ICGx8DC gate needs its last-fix line again if it recurs. Top run 10 on lane
-  v8, from a clean checkout with these stages, had reached its first ECO round at the end of this
-  session; its sign-off, flat timing and the hand-off from it are the closing run.
+  v8, from a clean checkout with these stages, ran to its first closing round, where the detailed
+  router stopped with DRT-1231 (a pin without access point, a crossbar flop's scan input that the stage
+  had not touched). The closing stage now falls back to routing every signal wire again from its guides,
+  as the ECO stage does; that fallback has not run yet. Run 10's sign-off, flat timing and the hand-off
+  from it are the closing run.
 * Lane budgets in flat timing (build/flat9): the broadcast to the row-0 lanes is 19.5 ps (ctl_) and
   21.3 ps (tw_) over its 600 ps budget, because each chain hop takes 100 to 130 ps of wire at SS; the
   chains' layers are not chosen. In shift the tw_rdata rows are over (up to 798 against 600 ps)
