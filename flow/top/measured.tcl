@@ -113,36 +113,38 @@ if {[llength $port_clock_pins] == 0} {
     error "measured: no port registers found"
 }
 
-# Sign-off measures port skew on arrivals without the SDC's late derate, and the late arrivals here carry
-# it: the deviations are divided by the derate (on top run 10 they then matched sign-off's within 0.5 ps).
-set derate [setting SKEW_PORT_DERATE 1.05]
+# Sign-off takes a register's clock latency midway between its early and late arrival at each corner
+# (the port-budget helper that the SDC sources says so, and sign-off's TT figures of run 10d agree with
+# it to 0.01 ps: load_count_q[15] at 482.27 ps, the mean's reference register at 431.08 ps). Through
+# run 10d this stage divided the late arrival by the late derate: at SS that matched sign-off's
+# deviations within 0.5 ps, but at TT and FF it read the delayed registers 5 to 7 ps further out, as
+# their early and late arrivals differ by more than the derate there. With the midway latency the
+# window is judged at every corner that sign-off judges, with a small margin.
 set period [get_property [get_clocks vclk] period]
-# The window is judged at SS, where the flow's figures matched sign-off's within 0.5 ps (runs 10 and
-# 10c). At TT and FF this extraction reads the delayed registers 5 to 7 ps further from the mean than
-# sign-off does (run 10b), so those corners are reported, not judged; instead the margin at SS covers
-# what sign-off found at TT on run 10c: a register with much wire on its delayed clock branch 46.5 ps
-# from the mean at SS and 51.2 ps at TT.
-set window [expr {0.05 * $period - [setting PORT_SKEW_MARGIN 5.5]}]
-set port_scenes [setting PORT_SKEW_SCENES ss]
-# Late rising clock arrival of a register's clock pin at one corner, in ps and scaled: the pin's timing
-# paths at each corner, as the timer tags them (a pin property gives only the worst over the corners)
+set window [expr {0.05 * $period - [setting PORT_SKEW_MARGIN 1.0]}]
+set port_scenes [setting PORT_SKEW_SCENES {ss tt ff}]
+# Rising clock latency of a register's clock pin at one corner, in ps: midway between the earliest
+# early arrival and the latest late arrival over the pin's timing paths at that corner, as the timer
+# tags them (a pin property gives only the worst over the corners)
 proc clock_arrival {pin {scene ss}} {
-    set late ""
-    set iterator [[lindex [$pin vertices] 0] path_iterator rise max]
-    while {[$iterator has_next]} {
-        set path [$iterator next]
-        if {[lindex [$path tag] 1] eq $scene} {
-            set arrival [expr {[$path arrival] * 1e12}]
-            if {$late eq "" || $arrival > $late} {
-                set late $arrival
+    set times {}
+    foreach side {min max} {
+        set iterator [[lindex [$pin vertices] 0] path_iterator rise $side]
+        while {[$iterator has_next]} {
+            set path [$iterator next]
+            if {[lindex [$path tag] 1] eq $scene} {
+                set arrival [expr {[$path arrival] * 1e12}]
+                if {abs($arrival) < 1e20} {
+                    lappend times $arrival
+                }
             }
         }
+        $iterator finish
     }
-    $iterator finish
-    if {$late eq "" || abs($late) > 1e20} {
+    if {[llength $times] == 0} {
         error "measured: no clock arrival at [get_full_name $pin] at $scene"
     }
-    return [expr {$late / $::derate}]
+    return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}]
 }
 proc port_mean {{scene ss}} {
     set sum 0.0
