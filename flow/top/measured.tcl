@@ -146,12 +146,25 @@ proc clock_arrival {pin {scene ss}} {
     }
     return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}]
 }
+# Sign-off's port window is centred on the mean latency of all the clock's register clock pins, not
+# of the port registers alone (the same run's TT and FF means of the port registers lay 5 and 6.5 ps
+# below sign-off's)
+set sink_clock_pins {}
+foreach name [lsort [dict keys $vclk_registers]] {
+    set pin [get_pins -quiet $name/CLK]
+    if {$pin ne ""} {
+        lappend sink_clock_pins $pin
+    }
+}
+if {[llength $sink_clock_pins] < [llength $port_clock_pins]} {
+    error "measured: [llength $sink_clock_pins] register clock pins for [llength $port_clock_pins] port registers"
+}
 proc port_mean {{scene ss}} {
     set sum 0.0
-    foreach pin $::port_clock_pins {
+    foreach pin $::sink_clock_pins {
         set sum [expr {$sum + [clock_arrival $pin $scene]}]
     }
-    return [expr {$sum / [llength $::port_clock_pins]}]
+    return [expr {$sum / [llength $::sink_clock_pins]}]
 }
 proc port_means {} {
     set means [dict create]
@@ -198,8 +211,8 @@ proc port_skew_line {stage} {
                 set worst_name [get_full_name $pin]
             }
         }
-        note [format "%s: port skew at %s %.1f ps at %s, mean %.1f ps, against %.1f ps (window %.1f ps); %d port registers" \
-            $stage [string toupper $scene] $worst $worst_name $mean [expr {0.05 * $::period}] $::window \
+        note [format "%s: port skew at %s %.1f ps at %s, mean %.1f ps over %d register clock pins, against %.1f ps (window %.1f ps); %d port registers" \
+            $stage [string toupper $scene] $worst $worst_name $mean [llength $::sink_clock_pins] [expr {0.05 * $::period}] $::window \
             [llength $::port_clock_pins]]
     }
 }
