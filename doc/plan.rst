@@ -573,6 +573,61 @@ path), placement gave -84.9 ps (TNS -543 ps, ctl_imm into rows 0 and 1) without 
 -12.1 ps (TNS -95.6 ps, lane xbo_data into the crossbar) with them, both before the derate correction
 above.
 
+The budgets as built, and the re-derivation proposed
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Flat timing of the signed-off layouts (top run 10e with lane v8, make flat-timing at 3050ad7) meets
+setup and hold in both modes at SS and FF, and the lane budget table is over in 9 rows at SS and 1 at
+FF in each mode. Each over row, with what the lane as built leaves on the same ports (lane v8's own
+sign-off at SS, where every path from or to those ports is timed against the present budget):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 14 46
+
+   * - Port group
+     - Worst use in the eight placements (func SS)
+     - Budget
+     - The lane as built, and the cause at the top
+   * - rst_n and ``ctl_`` inputs
+     - 644.7 ps (lane 0, ctl_imm[0]), 642.5 ps (lane 1), 601.1 ps (lane 2); the other five lanes 599.8 ps and less
+     - 600 ps
+     - The lane's worst slack from these ports is +228.6 ps: each goes through two hold buffers into a
+       pin flop. At the top the broadcast flops are clocked at the north region's late leaves (ctl_imm_q
+       at 659.6 ps late at SS, while the row-0 lanes' registers are at 611.2 ps mean), so 48 ps of the
+       use is clock, and the spine takes the rest through BUFx16f hops of up to 116 ps.
+   * - xbo_data outputs
+     - 714.4 ps (lane 7), 708.3 (lane 0), 707.8 (lane 2), 703.5 ps (lane 3)
+     - 700 ps
+     - The lane's worst slack to these ports is +39.8 ps. At the top the worst path crosses the spine
+       from lane 7 to a sample flop of lane 1's crossbar group (about 230 ps of buffered wire, then four
+       multiplexer levels), and that flop is clocked at 535.5 ps at SS, 101 ps before lane 7's register
+       mean of 636.5 ps; the lead counts as the top's use.
+   * - st_data outputs, slew
+     - 85.3 against 84.7 ps (lane 0, st_data[16]), 86.3 against 84.5 ps (lane 4, st_data[6]); 38.8
+       against 37.7 ps at FF (lane 0)
+     - the lane's own slew with its 20 fF load
+     - The loads are within (18.3 and 18.1 fF against 20 fF), but the channel wire to the strip's first
+       cell is resistive, so the lane's port buffer sees a slower edge than with a lumped 20 fF.
+
+The budgets of 600 and 700 ps were set before either level was laid out. The top, as built, needs more
+of the period on two groups, and the lane, as built, has that room. Proposed for the next closing run,
+not applied (the lane SDC is an input of every lane stage, so this is a new lane run and a new top
+run):
+
+* rst_n and ``ctl_`` inputs: 680 ps (the worst placement then keeps 35.3 ps, the lane 148.6 ps at SS).
+  ``tw_`` stays at 600 ps (worst use 596.9 ps, lane slack 78.6 ps), so in the shift SDC the two groups
+  are budgeted apart, as in func.
+* xbo_data outputs: 725 ps (the worst placement keeps 10.6 ps, the lane 14.8 ps at SS).
+* st_data: the budget stays; the top buffers each lane st_data output whose wire to its first cell is
+  longer than the two pins over today, beside the lane pin, so that the lane's port buffer drives a
+  short wire.
+* The minimum budgets stay (the early side of these rows has 290 to 394 ps for ctl_ and 132 to
+  184 ps for xbo_data at SS).
+
+The budget views follow from the lane SDC (budget_arcs.py), so the top's flow then holds the new
+figures; flat timing stays the proof, with the budget table failing on any row over.
+
 Store output budget
 ~~~~~~~~~~~~~~~~~~~
 

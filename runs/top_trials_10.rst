@@ -441,3 +441,46 @@ Next steps that these runs point to:
   SS and FF (func SS +6.1 ps, hold +4.7 ps at FF); the lane budget rows over are those of run 10b
   (9, 1, 9, 1: ctl_ at row 0 up to 644.7 against 600 ps, xbo_data up to 714.4 against 700 ps, st_data
   slew at two pins).
+
+Run 10e: the port window as sign-off measures it
+------------------------------------------------
+
+Why the flow's port-skew figures at TT and FF differed from sign-off's (found on run 10d's final
+layout, with sign-off's own layout and parasitics loaded in OpenROAD beside the flow's):
+
+* The two extractions agree. u_dispatch.load_count_q[15] reads the same late arrival at TT (512.78 ps,
+  derated) on sign-off's SPEF and on the measured-view stage's own extraction, in a session with one
+  corner and in one with three. The via resistances named as a likely cause in the steps above are
+  not it: the stage's final extraction runs after the platform's RC settings, which set them, and the
+  extraction it starts from (top-extract-launch) reads within 0.5 ps at SS.
+* Sign-off takes a register's latency midway between its earliest early arrival and its latest late
+  arrival at each corner (the port-budget helper that the SDC sources says so), and centres the port
+  window on the mean over every register clock pin of the clock (6,388 at the top), not over the port
+  registers. The stage took the late arrival divided by the derate, and the mean over the 1,795 port
+  registers. At SS the two errors nearly cancelled; at TT and FF they did not.
+* With both changed (053c9c4, 1c4a33f), the stage's figures on run 10d's final layout equal sign-off's:
+  45.42, 51.19 and 51.29 ps at SS, TT and FF on load_count_q[15] (sign-off: 45.4, 51.2, 51.3), means
+  601.76, 431.08 and 331.67 ps (sign-off: the same). The window is now judged at all three corners with
+  1 ps of margin (PORT_SKEW_MARGIN, PORT_SKEW_SCENES).
+
+The useful-skew stage (flow/top/skew.tcl) still guards the window with the late arrival divided by the
+derate; it was left as it is, since a change there reruns every stage from it, and the measured-view
+stage after it now judges the window as sign-off does.
+
+Run 10e (``make top-gds`` in the clean checkout at 1c4a33f, from run 10d's launching-flop database; only
+the measured-view stage and the stages after it ran again): the stage found load_count_q[15] at 60.3 ps
+(TT) before its edits and gave the two load-counter delay buffers smaller drives (skew_16 BUFx4 to
+BUFx3 RVT, skew_20 to BUFx3 LVT; run 10d had taken BUFx4f and BUFx5 LVT, which were later by its old
+figures' lights); 17 cells sized and the two repeaters on ld_valid, as in run 10d; routing finished
+with no DRT-1231. Its own extraction: setup +5.4 ps at SS, hold +12.2 ps (SS) and +6.3 ps (FF), port
+skew 46.2, 49.1 and 49.1 ps at SS, TT and FF.
+
+``signoff run signoff/barrow_vpu.toml -j 14 --record`` at d270f4f (signoff/pending empty;
+runs/top_signoff_10e_excerpt.txt): **SIGNOFF PASS barrow_vpu, 29 passed** (not applicable: frozen,
+antenna, rebuilt, faults, record). Port skew 46.2, 49.1 and 49.1 ps at SS, TT and FF against 50.9 ps,
+the stage's three figures to 0.1 ps; setup +5.4 ps at SS, +120.4 ps at TT, +181.3 ps at FF, shift SS
++36.7 ps; hold +6.3 ps; clock-pin slew 56.3 ps at TT against 60 ps; no transition, load or fanout
+miss; DRC no marker in the deck's 245 windows; LVS, equivalence, gate simulation, mutants (the four
+survivors of run 10d, settled by the proofs in doc/verification.rst), power 57.56 mW, IR 0.32%.
+`signoff run signoff/vpu_lane.toml -j 7 --release` on lane v8 in the same checkout (out
+build/signoff/vpu_lane_release): SIGNOFF PASS vpu_lane, 28 passed, record 16 of 16 figures within 2%.
