@@ -8,11 +8,12 @@ stand in two columns of four rows with a spine between them that holds the cross
 the west edge holds the load and store registers. The ports, the op word, the register map and the reset
 behaviour are specified in Barrow-VPU interface, and the structure and budgets in Barrow-VPU plan.
 
-Every layout figure on this page comes from top run 8 (f17165d, routed, streamed and run through
-sign-off, which passed: SIGNOFF PASS barrow_vpu, 29 checks) and from flat timing of its final netlists
-with the lane's (lane v7, SIGNOFF PASS vpu_lane). Flat timing across both levels still misses at the
-slow corner on the ctl_imm broadcast into the lanes, and the lane budget table is over on timing (Port
-budgets below). The outline is the one fixed at RTL freeze, and the pin order is that of
+Every layout figure on this page comes from top run 10e (built by make in a clean checkout, signed off
+at d270f4f: SIGNOFF PASS barrow_vpu, 29 checks) and from flat timing of its final netlists with those
+of lane v8 (SIGNOFF PASS vpu_lane). Flat timing across both levels meets setup and hold at SS and FF in
+both modes, but the lane budget table is over in nine rows at SS (the ctl_ broadcast into the row-0
+lanes, xbo_data out of four lanes, the slew of two st_data pins), as Barrow-VPU plan explains under
+Budgets. The outline is the one fixed at RTL freeze, and the pin order is that of
 the final layout, which the floorplan check holds to the table below.
 
 Placement
@@ -64,42 +65,43 @@ where every lane register is timed through its own tree.
      - SS
      - TT
      - FF
-   * - vclk, mean at the registers (sign-off, run 8)
-     - 603.5
-     - 431.2
+   * - vclk, mean at the registers (sign-off, run 10e)
+     - 601.8
+     - 431.1
      - 331.7
-   * - hclk, mean at the registers (sign-off, run 8)
-     - 179.4
-     - 121.7
-     - 89.4
-   * - vclk, west strip, mean (flat timing, run 8)
-     - 599.1
+   * - hclk, mean at the registers (sign-off, run 10e)
+     - 168.1
+     - 114.3
+     - 84.6
+   * - vclk, west strip, mean (flat timing, run 10e)
+     - 595.2
      -
-     - 319.3
-   * - vclk, north region, mean (flat timing, run 8)
-     - 594.8
+     - 318.2
+   * - vclk, north region, mean (flat timing, run 10e)
+     - 613.8
      -
-     - 345.6
-   * - vclk, lane registers, mean (flat timing, run 8)
-     - 660.3 to 678.3
+     - 361.1
+   * - vclk, lane registers, mean (flat timing, run 10e)
+     - 611.2 to 650.7
      -
-     - 389.6 to 402.2
-   * - hclk, registers, earliest to latest (flat timing, run 8)
-     - 158.0 to 200.2
+     - 350.5 to 380.7
+   * - hclk, registers, earliest to latest (flat timing, run 10e)
+     - 146.8 to 188.7
      -
-     - 77.0 to 104.6
+     - 72.8 to 99.3
 
 The chip's tree must clock the core's registers that face the block at the block's vclk pin arrival
 plus the latency of the table, at each corner. We ask it to hold them within 5% of the period of that
 arrival (50.9 ps for vclk, 203.5 ps for hclk), which is the specification's bound for the block's own
-port registers. In run 8 those are within 39.1 ps (SS), 41.3 ps (TT) and 39.8 ps (FF) of their mean.
-Note that the latency falls from 604 ps at SS to 332 ps at FF, so a core tree balanced at SS alone will be skewed at FF. Any
+port registers. In run 10e those are within 46.2 ps (SS), 49.1 ps (TT) and 49.1 ps (FF) of the mean.
+Note that the latency falls from 602 ps at SS to 332 ps at FF, so a core tree balanced at SS alone will be skewed at FF. Any
 skew beyond the bound comes out of the port budgets in full, at setup in one direction and at hold in
 the other.
 
-In flat timing of run 8 the region means lie within 84 ps of each other at SS (594.8 ps in the north
-region to 678.3 ps in lane 5) and 83 ps at FF. That is wider than in run 6s (47 ps, with the lanes
-642.9 ps at most); the cause has not been traced. Every port register is in the strip or the north region.
+In flat timing of run 10e the region means lie within 56 ps of each other at SS (595.2 ps in the west
+strip to 650.7 ps in lane 5) and 63 ps at FF (318.2 to 380.7 ps). The lanes of rows 2 and 3 are clocked
+later than those of rows 0 and 1, because the spine trunk reaches them later. Every port register is in
+the strip or the north region.
 
 Port budgets
 ------------
@@ -222,8 +224,8 @@ starts 2.28 um and the first VDD strap 7.68 um from the west edge (M9) and from 
 The chip's grid connects to the M9 straps from above.
 
 The static IR drop of each rail is shared as 1.5% at the top and 1.0% inside each lane, which leaves the
-chip grid the rest of the 2.5% rail budget. Top run 8 reached 0.32% (2.25 mV) at the top and the lane's
-sign-off run 0.25%, both on the workload and on the estimated power below.
+chip grid the rest of the 2.5% rail budget. Top run 10e reached 0.32% (2.25 mV) at the top and the lane's
+sign-off run 0.32% (2.26 mV, lane v8), both on the workload and on the estimated power below.
 
 Estimates
 ---------
@@ -241,17 +243,17 @@ move when the real SRAM views replace the models.
      - Value
      - Run
    * - Block power on the workload
-     - 57.4 mW
-     - top sign-off, run 8
+     - 57.6 mW
+     - top sign-off, run 10e
    * - of which the eight lanes
-     - 49.6 mW
-     - the lane's sign-off runs
+     - 49.7 mW
+     - the lane's sign-off run (lane v8)
    * - Lane power on the workload
-     - 6.20 mW
-     - lane sign-off 8
+     - 6.21 mW
+     - lane sign-off v8
    * - Static IR drop, top and lane
-     - 0.32% and 0.25%
-     - top sign-off run 8, lane sign-off
+     - 0.32% and 0.32%
+     - top sign-off run 10e, lane sign-off v8
    * - SRAM read and write timing
      - typical view, 10% derate
      - every run

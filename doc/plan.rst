@@ -549,7 +549,7 @@ budget, counted from the lane's clock pin through its mean register latency L at
   values, where hold binds.
 
 L is the mean clock arrival at the lane's registers from its clock pin in the routed lane, 282.9 ps at
-SS and 155.6 ps at FF for lane v7. Where the measured arc is stricter than the budget it stays. The
+SS and 155.6 ps at FF for lane v7, 282.4 and 155.2 ps for lane v8. Where the measured arc is stricter than the budget it stays. The
 top's sign-off and the hand-off read the measured views, so the top is signed off against what the
 lanes are. Flat timing reads both levels' netlists and parasitics, and its lane budget table fails on
 any lane, port group, corner and mode whose arrival, earliest change, slew or load is past its budget.
@@ -573,13 +573,14 @@ path), placement gave -84.9 ps (TNS -543 ps, ctl_imm into rows 0 and 1) without 
 -12.1 ps (TNS -95.6 ps, lane xbo_data into the crossbar) with them, both before the derate correction
 above.
 
-The budgets as built, and the re-derivation proposed
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+The budgets as built
+~~~~~~~~~~~~~~~~~~~~
 
 Flat timing of the signed-off layouts (top run 10e with lane v8, make flat-timing at 3050ad7) meets
 setup and hold in both modes at SS and FF, and the lane budget table is over in 9 rows at SS and 1 at
-FF in each mode. Each over row, with what the lane as built leaves on the same ports (lane v8's own
-sign-off at SS, where every path from or to those ports is timed against the present budget):
+FF in each mode. The shift rows are the func rows, since a use does not depend on the period. Each over
+row, with what the lane as built leaves on the same ports (lane v8's own sign-off at SS, where every
+path from or to those ports is timed against the present budget):
 
 .. list-table::
    :header-rows: 1
@@ -602,31 +603,25 @@ sign-off at SS, where every path from or to those ports is timed against the pre
      - The lane's worst slack to these ports is +39.8 ps. At the top the worst path crosses the spine
        from lane 7 to a sample flop of lane 1's crossbar group (about 230 ps of buffered wire, then four
        multiplexer levels), and that flop is clocked at 535.5 ps at SS, 101 ps before lane 7's register
-       mean of 636.5 ps; the lead counts as the top's use.
+       mean of 636.5 ps and 76 ps before its own row's lanes; the lead counts as the top's use.
    * - st_data outputs, slew
      - 85.3 against 84.7 ps (lane 0, st_data[16]), 86.3 against 84.5 ps (lane 4, st_data[6]); 38.8
        against 37.7 ps at FF (lane 0)
      - the lane's own slew with its 20 fF load
-     - The loads are within (18.3 and 18.1 fF against 20 fF), but the channel wire to the strip's first
-       cell is resistive, so the lane's port buffer sees a slower edge than with a lumped 20 fF.
+     - The loads are within (18.3 and 18.1 fF against 20 fF); the cause is not yet read. Both pins are
+       on west lanes, whose channel wires are the shorter ones.
 
-The budgets of 600 and 700 ps were set before either level was laid out. The top, as built, needs more
-of the period on two groups, and the lane, as built, has that room. Proposed for the next closing run,
-not applied (the lane SDC is an input of every lane stage, so this is a new lane run and a new top
-run):
-
-* rst_n and ``ctl_`` inputs: 680 ps (the worst placement then keeps 35.3 ps, the lane 148.6 ps at SS).
-  ``tw_`` stays at 600 ps (worst use 596.9 ps, lane slack 78.6 ps), so in the shift SDC the two groups
-  are budgeted apart, as in func.
-* xbo_data outputs: 725 ps (the worst placement keeps 10.6 ps, the lane 14.8 ps at SS).
-* st_data: the budget stays; the top buffers each lane st_data output whose wire to its first cell is
-  longer than the two pins over today, beside the lane pin, so that the lane's port buffer drives a
-  short wire.
-* The minimum budgets stay (the early side of these rows has 290 to 394 ps for ctl_ and 132 to
-  184 ps for xbo_data at SS).
-
-The budget views follow from the lane SDC (budget_arcs.py), so the top's flow then holds the new
-figures; flat timing stays the proof, with the budget table failing on any row over.
+Two of the three are the top's clock, not its wires: the crossbar groups and the broadcast flops are
+not clocked at the common latency that the clock structure above asks for (the crossbar's registers
+span 535.3 to 714.9 ps at SS, the lanes' means 611.2 to 650.7 ps). Moving the budgets would only move
+the margin between the levels, and an independent review of that proposal (Barrow-VPU design review,
+Review of the proposed budget re-derivation) found it hid those faults, so the budgets stay. The next
+closing run instead clocks each crossbar group at the latency of its row's lanes and the broadcast
+flops at the row-0 lanes' latency, judged at the tree with the budget views and then in flat timing.
+The flow already reads the ctl_ overrun (its launching-flop ECO ends at -41.3 ps at SS through the
+budget views, on ctl_imm_q[0] into lane 0) but reads xbo_data within budget, a gap between the budget
+view and flat timing on lane outputs that is still to be traced. The budget views of lane v8 count
+the lane's register latency as 282.4 ps at SS and 155.2 ps at FF.
 
 Store output budget
 ~~~~~~~~~~~~~~~~~~~
