@@ -283,12 +283,12 @@ the lane abstract by the rule below, and the new outline is not final yet.
   and SRAMs cover 54.3% of the core.
 * Lane utilization. The 54% target is the area of the cells, taps and SRAMs over the core area of the
   placed lane (lane-place), fill excluded. The tree, hold repair and routing repair then add cells; the
-  floorplan check measures both stages and allows 2 points of growth after placement. The lane of
-  this session's budgets places at 54.0% and routed at 55.5% before its last repair change.
+  floorplan check measures both stages and allows 2 points of growth after placement. Lane v8, the
+  signed-off lane, places at 54.5% and is at 56.1% routed.
 * Top logic. The first top synthesis gave 32,502 cells and 5,826 flops, and the plan takes the
   synthesized size in place of the 18,000 cells first estimated: 31,064 cells at RTL freeze (three-flop
   reset synchronizers, circular store queue), 33,859 with the head register and 37,984 with the two
-  head registers (see Changes after the freeze). Most of it is storage. The store queue (3,584
+  head registers (see Changes after the freeze; sign-off counts 37,976 in the netlist of run 10e). Most of it is storage. The store queue (3,584
   flops), the load registers (512), the crossbar output and select flops (576) and the pattern table
   (1,024) are 5,696 of the 6,528 flops.
 * Die height. Four lane heights, four channels of at most 12 um, the south margin and the north

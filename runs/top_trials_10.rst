@@ -484,3 +484,15 @@ miss; DRC no marker in the deck's 245 windows; LVS, equivalence, gate simulation
 survivors of run 10d, settled by the proofs in doc/verification.rst), power 57.56 mW, IR 0.32%.
 `signoff run signoff/vpu_lane.toml -j 7 --release` on lane v8 in the same checkout (out
 build/signoff/vpu_lane_release): SIGNOFF PASS vpu_lane, 28 passed, record 16 of 16 figures within 2%.
+
+The rest of ``make signoff`` on run 10e, in the clean checkout at 3050ad7: flat timing meets setup and
+hold in func and shift at SS and FF (func SS +5.4 ps on a store output, hold +4.7 ps at FF), and its lane
+budget table is over in the same 9, 1, 9 and 1 rows as run 10d (runs/flat_timing_10e_excerpt.txt). The
+correlation report agrees in seven checks and differs at func FF setup, by 21.1 ps against 20.3 ps on
+u_lane0/ctl_imm[0], which has 428.6 ps of slack (runs/flat_correlation_10e_excerpt.txt). The scan
+simulation passes on the final netlists (the lane's 2 chains alone, the block's 21), the four-state and
+latency benches pass, and both floorplan checks pass (lane 54.5% placed and 56.1% routed; top outline
+259.650 x 467.370 um, channels 11.856 to 11.904 um). ``signoff run signoff/barrow_vpu.toml -j 6
+--release --out build/signoff/barrow_vpu_release``: SIGNOFF PASS barrow_vpu, 30 passed, record 18 of 18
+figures within 2%. ``make handoff``: 74 files with MANIFEST.csv, every file from checkout 3050ad7.
+These are the layouts of Release 1.1.

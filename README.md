@@ -7,212 +7,129 @@ multiplies or one 16-sample permute. It is built in ASAP7 as two levels, the lan
 placed eight times, and the top level `barrow_vpu` with the permute crossbar, the op dispatcher, the
 west-edge load and store registers and the AHB-Lite slave on hclk.
 
-<img src="runs/top_run10d.png" width="150" alt="Routed top level"> <img src="runs/lane_place.png" width="270" alt="Placed lane">
+<img src="runs/top_run10e.png" width="150" alt="Routed top level"> <img src="runs/lane_place.png" width="270" alt="Placed lane">
 
-Left, the routed top (run 10d, c20810e): eight lanes (grey), the west strip (red), the crossbar groups
-beside each lane in the spine (blue and black), the dispatcher (green) and the AHB slave with its
-crossing (purple) in the north region, clock and delay buffers (orange), and the cell-free row channels (beige).
-Right, one placed lane: register bank red, twiddle unit blue, butterfly green, SRAM read registers
-purple, the two SRAMs grey. Only flops keep their unit's name after synthesis, so the other cells are drawn black.
+Left, the routed top (run 10e, the release layout): eight lanes (grey), the west strip (red), the
+crossbar groups beside each lane in the spine (blue and black), the dispatcher (green) and the AHB
+slave with its crossing (purple) in the north region, clock and delay buffers (orange), and the
+cell-free row channels (beige). Right, one placed lane: register bank red, twiddle unit blue,
+butterfly green, SRAM read registers purple, the two SRAMs grey. Only flops keep their unit's name after
+synthesis, so the other cells are drawn black.
 
-**Signed off: the release layouts only.** On the layouts of Release 1.0 (lane v7 and top run 8,
-f17165d) both levels pass the project's sign-off: **SIGNOFF PASS vpu_lane** (build/signoff/vpu_lane_r8,
-d1fdbab) and **SIGNOFF PASS barrow_vpu** (build/signoff/barrow_vpu_8, f17165d; setup +4.7 ps at SS,
-hold +8.9 ps, no transition or load miss, DRC clean in the deck's windows, LVS, equivalence, gate
-simulation, mutants, power 57.4 mW, IR 0.32%). Those layouts can no longer be rebuilt exactly (the lane
-synthesis of that time did not repeat, fixed in 5a370bf).
+**Both levels are signed off, from a clean checkout.** In a fresh clone whose build folder started
+empty, `make` built lane v8 and top run 10e (a stage runs again whenever the content of its inputs
+changes, so the folder holds what the committed files make), and the project's sign-off gives **SIGNOFF PASS vpu_lane**
+(28 passed, lane v8) and **SIGNOFF PASS barrow_vpu** (29 passed, top run 10e, d270f4f): setup +5.4 ps
+at SS, hold +6.3 ps, port skew 49.1 ps against 50.9 ps, clock-pin slew 56.3 ps at TT, no transition or
+load miss, DRC clean in the deck's windows, LVS, equivalence, gate simulation, mutants, power 57.6 mW
+and IR drop 0.32%. `signoff run --release` passes at both levels on the same layouts (Release 1.1).
 
-**The closing run from a clean checkout does not pass at the top, by one register's port skew.** In a
-fresh clone with an empty build folder, `make` built lane v8 and the top; `signoff run` gives
-**SIGNOFF PASS vpu_lane** (27 passed, a30ae9c) and, on the current flow (top run 10d, c20810e),
-**SIGNOFF FAIL barrow_vpu** with 28 checks passed and one open: port skew of 51.2 ps at TT and 51.3 ps
-at FF against 50.9 ps on u_dispatch.load_count_q[15] (45.4 ps at SS). Setup (SS, TT, FF, shift), hold,
-electrical, DRC, LVS, equivalence, gate simulation, mutants, power and IR pass (signoff/pending,
-runs/top_trials_10.rst, runs/top_signoff_10d_excerpt.txt). Run 10d is run 10b's database taken through
-the new measured-view closing stage; runs 10 and 10b before it failed on setup, port skew and one
-transition.
-
-The design is **not closed across the hierarchy**. Flat timing of run 10d (make flat-timing on its
-sign-off netlists and parasitics, c20810e) meets setup and hold in func and shift at SS and FF (func SS
-+6.1 ps, hold +4.7 ps at FF), but the lane budget table is over in 9, 1, 9 and 1 rows (ctl_ into the
-row-0 lanes up to 644.7 against 600 ps, xbo_data up to 714.4 against 700 ps, st_data slew at two pins;
-runs/flat_timing_10d_excerpt.txt); its correlation report was not run. Flat timing of
-run 10 failed at func SS on the same path as its sign-off (-40.3 ps), and the lane budget table is over in 8, 1, 8 and 1 rows of func SS, func FF, shift SS
-and shift FF (ctl_ into the row-0 lanes up to 637.7 against 600 ps, xbo_data up to 717.1 against
-700 ps, st_data slew at two pins). The release layouts fail flat timing as well (run 8: -33.9 ps). The
-top timed through the lane's measured view and flat timing agree on the worst lane ports within
-7.4 ps at func SS (make flat-correlation, PASS on runs 9 and 10); on run 10b it fails once, at func FF
-setup, by 21.1 against 20.3 ps on a port with 429 ps of slack. The release runs are in Release 1.0.
+**The design is not closed across the hierarchy.** Flat timing of both final netlists meets setup and
+hold in func and shift at SS and FF (func SS +5.4 ps, hold +4.7 ps at FF), but the lane budget table is
+over in 9 rows at SS and 1 at FF in each mode: the ctl_ broadcast into the row-0 lanes (up to 644.7
+against 600 ps), xbo_data out of four lanes (up to 714.4 against 700 ps) and the slew of two st_data
+pins (up to 1.8 ps over). The first two are the top's clock: the broadcast flops are clocked 48 ps
+after the row-0 lanes' registers and the crossbar's sample flops up to 101 ps before the lanes that
+feed them (Barrow-VPU plan, The budgets as built). A closing run with the clock change is the next
+step. The top timed through the lane's view and flat timing agree on the worst lane ports within 2%
+of the period in seven of eight checks; at func FF setup they differ by 21.1 against 20.3 ps, on a
+port with 429 ps of slack.
 
 ## Targets and results
 
-Figures come from the runs named in the last column; `runs/README.md` lists every run.
+Figures come from the runs named in the last column; `runs/README.md` lists every run. Lane figures
+are lane v8 (built at 5a370bf, signed off at a30ae9c and again at d270f4f), top figures top run 10e
+(flow 1c4a33f, signed off at d270f4f), flat figures make flat-timing at 3050ad7 on those two.
 
 | Item | Target | Measured | Run, commit |
 |---|---|---|---|
-| 4,096-point FFT | 3,300 cycles at most | 2,129 cycles | signoff bench, +test=workload, top sign-off 8, f17165d |
-| Throughput, store in every op | 1 op per cycle | 1.000 | signoff bench, +test=store_rate, top sign-off 8 |
-| Lane size | about 28,000 cells | 28,780 synthesized, 29,886 final (taps and fill aside) | lane sign-off 8, d1fdbab; lane floorplan check |
-| Top size | about 18,000 cells | 37,976 synthesized (store queue with two head registers, the plan's sizes) | top sign-off 8, f17165d |
-| Cells placed, both levels | about 242,000 | 233,370 (sign-off's count over both levels) | top sign-off 8, f17165d |
-| Lane utilization | 54% at placement | 54.4% placed, 56.1% routed | lane v7 (floorplan check on the final lane, d1fdbab) |
-| Lane setup at SS, placed | within 51 ps of 1,017.25 ps | WNS +5.4 ps (ideal clock, 5% OCV, 30 ps uncertainty) | lane-place, 0d4b62c |
-| Lane setup at SS, routed | 0 ps | +20.9 ps (extracted, propagated clock) | lane sign-off 8, d1fdbab (SIGNOFF PASS) |
-| Lane hold at SS and FF | 0 ps | +5.7 ps (worst, FF) | lane sign-off 8, d1fdbab |
-| Lane DRC, LVS, routing | clean | 0 violations, pass | lane sign-off 8, d1fdbab |
-| Top setup at SS, placed | within 51 ps | WNS -2.8 ps (ideal clock) | top run 8 placement (identical to run 6), e3b7f85 |
-| Top setup, routed | 0 ps | SS +4.7 ps, TT +115.3 ps, FF +176.2 ps; shift SS +25.2 ps | top sign-off 8, f17165d (PASS) |
-| Top hold, routed | 0 ps | +8.9 ps (worst, SS), +9.9 ps at FF, +14.9 ps at TT | top sign-off 8, f17165d |
-| Flat timing, both levels | 0 ps, lane budgets held | func SS -33.9 ps, func FF +176.2 ps, shift SS +25.2 ps; hold +6.0 ps; lane budget table over on timing in 17 to 22 rows, slew and load within | make flat-timing, build/flat8, f17165d |
-| Flat timing, top run 9 (budget views) | 0 ps, lane budgets held | func SS -2.4 ps (st_ready, not a lane path), func FF +170.1 ps, shift SS +15.8 ps; hold +6.0 ps; budget rows over 5 / 1 / 9 / 1 (ctl_ and tw_ at row 0 up to 21.3 ps, one st_data load, tw_rdata in shift) | make flat-timing, build/flat9, d033f66 |
-| Flat timing, top run 10 (clean checkout) | 0 ps, lane budgets held | func SS -40.3 ps (ld_valid into the load counter, as sign-off), func FF +164.9 ps, shift SS +30.7 ps; hold +4.7 ps (FF); budget rows over 8 / 1 / 8 / 1 (ctl_ at row 0 up to 637.7 against 600 ps, xbo_data up to 717.1 against 700 ps, st_data slew at two pins) | make flat-timing in the clean checkout, 8a8da75 |
-| View against flat timing, worst lane ports | within 2% of the period | func SS setup within 7.4 ps, hold 9.5 ps; func FF 9.5 and 1.6 ps (PASS) | make flat-correlation, top run 10, 8a8da75 |
-| Lane, clean checkout (lane v8) | SIGNOFF PASS | setup +18.4 ps, hold +3.1 ps (FF), power 6.21 mW; SIGNOFF PASS vpu_lane, 27 passed | lane sign-off v8 (--record), a30ae9c |
-| Top, clean checkout (run 10) | SIGNOFF PASS | setup -40.3 ps at SS on 13 endpoints, hold +9.6 ps, port skew 58.1 ps on one of 1,794 port registers, power 57.6 mW; SIGNOFF FAIL barrow_vpu (slack, clocks), 27 passed | top sign-off 10 (--record), 8a8da75 |
-| Top, clean checkout (run 10b, from the skew stage) | SIGNOFF PASS | setup -7.2 ps at SS on 4 endpoints, port skew 59.6 ps on 15 of 1,794 port registers, one transition miss (0.331 ns against 0.32 ns); SIGNOFF FAIL barrow_vpu (electrical; open slack, clocks), 26 passed | top sign-off 10b (--record), e6a6c72 |
-| Top, clean checkout (run 10d, measured-view stage) | SIGNOFF PASS | setup met at every corner and mode, hold met, no transition or load miss, DRC clean in the deck's windows; port skew 45.4 ps (SS), 51.2 ps (TT), 51.3 ps (FF) against 50.9 ps on one of 1,794 port registers; SIGNOFF FAIL barrow_vpu (open clocks), 28 passed | top sign-off 10d (--record), c20810e |
-| Flat timing, top run 10d (clean checkout) | 0 ps, lane budgets held | func SS +6.1 ps, func FF +181.7 ps, shift SS +36.7 ps, shift FF +364.0 ps; hold +8.1 ps (SS), +4.7 ps (FF); budget rows over 9 / 1 / 9 / 1 (ctl_ at row 0 up to 644.7 against 600 ps, xbo_data up to 714.4 against 700 ps, st_data slew at two pins) | make flat-timing in the clean checkout, c20810e |
-| Outline | 1.8:1, long west edge | 259.650 x 467.370 um, 1.8000 | check_floorplan_top on run 8, PASS |
-| Channels between lanes | 12 um at most | 11.86 to 11.90 um, cell-free | check_floorplan_top on run 8 |
+| 4,096-point FFT | 3,300 cycles at most | 2,129 cycles | sign-off bench, +test=workload, top sign-off 10e, d270f4f |
+| Throughput, store in every op | 1 op per cycle | 1.000 | sign-off bench, +test=store_rate, top sign-off 10e |
+| Load latency | 4 cycles at most | 3 cycles in every lane, lane 7 included (RTL) | make latency-sim, 3050ad7 (RTL unchanged since d1fdbab) |
+| Permute latency | 7 cycles at most | 7 cycles in every lane (RTL) | make latency-sim, 3050ad7 (RTL unchanged since d1fdbab) |
+| Lane size | about 28,000 cells | 28,780 synthesized (25,102 without buffers and ties), 29,904 placed | lane sign-off v8 |
+| Top size | about 18,000 cells | 37,976 synthesized (32,554 without buffers and ties), 54,522 placed; doc/plan.rst gives the reason | top sign-off 10e |
+| Cells placed, both levels | about 242,000 | 293,754: the top's 54,522 and eight lanes of 29,904, standard cells with signal pins (fill and taps aside); 233,370 synthesized without buffers and ties (sign-off's all-levels count, 32,554 + 8 x 25,102) | top and lane sign-off, d270f4f |
+| Lane utilization | 54% at placement | 54.5% placed, 56.1% routed (+1.7 points) | lane floorplan check on lane v8's final layout, 3050ad7 |
+| Lane setup at SS, placed | within 51 ps of 1,017.25 ps | +3.7 ps (ideal clock, 5% OCV, 30 ps uncertainty) | lane v8 placement |
+| Lane setup and hold, routed | 0 ps | setup +18.4 ps at SS, hold +3.1 ps at FF | lane sign-off v8 (SIGNOFF PASS) |
+| Top setup at SS, placed | within 51 ps | -8.1 ps against the budget views (ideal clock) | top run 10 placement, which runs 10b to 10e keep, 0accb35 |
+| Top setup, routed | 0 ps | SS +5.4 ps, TT +120.4 ps, FF +181.3 ps; shift SS +36.7 ps | top sign-off 10e (SIGNOFF PASS) |
+| Top hold, routed | 0 ps | +6.3 ps (FF), +12.3 ps (SS), +16.3 ps (TT) | top sign-off 10e |
+| Top clock | port registers within 5% of the period of the mean, clock-pin slew 60 ps at TT | latency 601.8 ps at SS (431.1 TT, 331.7 FF); port skew 46.2 ps (SS), 49.1 ps (TT), 49.1 ps (FF) against 50.9 ps; clock-pin slew 56.3 ps | top sign-off 10e, clocks PASS |
+| Electrical, both levels | Liberty and SDC limits | no transition, load or fanout miss | top sign-off 10e, lane sign-off v8 |
+| DRC, LVS, routing | clean | KLayout deck: 0 markers (the top in the 245 windows it drew of 1,222); LVS and routing pass | top sign-off 10e, lane sign-off v8 |
+| Flat timing, both levels | 0 ps, lane budgets held | func SS +5.4 ps, func FF +181.3 ps, shift SS +36.7 ps, shift FF +364.0 ps; hold +12.3 ps (SS), +4.7 ps (FF); **budget rows over 9 / 1 / 9 / 1** | make flat-timing, 3050ad7 |
+| View against flat timing, worst lane ports | within 2% of the period | 7 of 8 checks agree; func FF setup differs by 21.1 ps against 20.3 ps (u_lane0/ctl_imm[0], 428.6 ps of slack) | make flat-correlation, 3050ad7 |
+| Outline | 1.8:1, long west edge | 259.650 x 467.370 um, 1.8000 | top floorplan check on run 10e, 3050ad7 |
+| Channels between lanes | 12 um at most | 11.856 to 11.904 um, cell-free | top floorplan check on run 10e |
 | SLVT | 25% of cells at most | 0% at both levels (no SLVT library is loaded) | floorplan checks on the final layouts |
-| Static IR drop | 2.5% per rail (lane 1.0, top 1.5) | lane 0.25%, top 0.32% | lane sign-off 8; top sign-off 8 |
-| Lane power, workload | estimate | 6.20 mW (abstract SRAM models) | lane sign-off 8 |
-| Unit power, workload | estimate | 57.4 mW, of which the eight lanes 49.6 mW (abstract SRAM models) | top sign-off 8 |
-| Top clock | balanced, port registers within 5% of the period of the mean, clock-pin slew 60 ps at TT | latency 604 ps at SS (431 TT, 332 FF), port skew 39.1 ps (SS), 41.3 ps (TT), clock-pin slew 45.1 ps at TT | top sign-off 8, clocks PASS |
-| Top electrical | Liberty and SDC limits | no transition, load or fanout miss | top sign-off 8, electrical PASS |
-| Top DRC, LVS, routing | clean | KLayout deck: 0 markers in the 245 windows it drew (of 1,222); LVS and routing pass | top sign-off 8 |
-| Scan | every chain shifts and captures | SCAN PASS on the final netlists, 21 top chains, 30,852 scan flops | make scan-sim-final, run 8 and lane v7, f17165d |
-| Load latency | 4 cycles at most | 3 cycles in every lane, lane 7 included (RTL) | make latency-sim, d1fdbab |
-| Permute latency | 7 cycles at most | 7 cycles in every lane (RTL) | make latency-sim, d1fdbab |
+| Static IR drop | 2.5% per rail (lane 1.0, top 1.5) | lane 0.32%, top 0.32% | lane sign-off v8, top sign-off 10e |
+| Power on the workload | estimate | 57.6 mW, of which the eight lanes 49.7 mW (6.21 mW each); abstract SRAM models | top sign-off 10e, lane sign-off v8 |
+| Scan | every chain shifts and captures | SCAN PASS on the final netlists: the lane's 2 chains alone, and the block's 21 chains with 30,852 scan flops | make scan-sim-final, 3050ad7 |
 
 ## What is closed and what is open
 
 Closed: the specification (doc/plan.rst, doc/interface.rst) with its review table
-(doc/design_review.rst, including the reviews of the closure changes, the two head registers and the
-budget views), the reference model, the RTL of both levels with the three changes after the freeze
-(twiddle read-back over two cycles with its testbench assertion, store head registers, then two head
-registers and slice capture enables; unchanged since d1fdbab), the testbench, the lane partition
-through sign-off from a clean checkout (SIGNOFF PASS vpu_lane on lane v8, a30ae9c), and the top
-through sign-off on the release layout (SIGNOFF PASS barrow_vpu on top run 8, f17165d). On top run 10
-both floorplan checks pass on the final layouts and the scan simulation passes on the final netlists
-(make scan-sim-final in the clean checkout); the four-state reset and latency benches pass on the RTL.
-The top's own view of the lanes agrees with flat timing on the worst lane ports (make
-flat-correlation).
+(doc/design_review.rst, including the reviews of every change since), the reference model, the RTL
+of both levels (unchanged since d1fdbab), the testbench, and both levels through sign-off from a clean
+checkout, with the release bars (above). On run 10e and lane v8 the scan simulation, both floorplan
+checks, and the four-state and latency benches pass, and the hand-off folder builds (Release 1.1).
+All seven mutant survivors in doc/verification.rst are settled by proofs (make mutant-proofs).
 
-Done in the last two sessions, with the run that shows it (runs/top_trials_10.rst):
+What the last session changed, with the run that shows it (runs/top_trials_10.rst, Run 10e):
 
-* A last closing stage timed through the lanes' measured views, as sign-off times them
-  (flow/top/measured.tcl, `make top-measured`, `TOP_ECO=7`). On run 10b's final database its timing
-  read sign-off's four setup misses within 0.2 ps and its transition miss within 0.01 ns. It sizes the
-  useful-skew stage's delay buffers against setup, hold and the port window (the stage's BUFx4 steps
-  were 36 to 61 ps once extracted, not the 35 ps it counts), moves strip-end buffers with transition
-  misses, sizes weak drivers on the worst paths on the extracted wires, and puts repeaters on long
-  wires of endpoints still under the margin; it reads its result again on an extraction of its own.
-* Why no `repair_timing` there: on a routed database with extracted parasitics, repair re-estimates
-  each net it touches with no wire (EST-0027). A trial read +6.7 ps that came out -16.6 ps once routed,
-  and hold repair on the same footing put two buffers on ld_valid (-76.6 ps). Trials of wide wires on
-  the ld_valid chain (detailed routing did not converge) and repeaters with hold repair were not taken.
-* Run 10c (run 10b with the stage): SIGNOFF FAIL barrow_vpu, 26 passed, with setup and electrical met
-  and one item open: port skew at TT, 51.2 ps against 50.9 ps on load_count_q[15] (46.5 ps at SS). The
-  stage now keeps the window at SS with 5.5 ps of margin, since this extraction reads TT and FF 5 to
-  7 ps above sign-off, and may use LVT drives for the delay buffers (run 10d).
-* On DRT-1231 (a pin without access point on an untouched net, which stopped 10d's first stage run) the
-  stage now takes the wire off that pin's net and routes again, before routing every wire again.
-* Run 10d: SIGNOFF FAIL barrow_vpu, 28 passed: setup, hold, electrical and DRC pass; port skew on
-  load_count_q[15] is 45.4 ps at SS but 51.2 ps at TT and 51.3 ps at FF (the LVT drive moved SS and left
-  TT as it was). The stage's TT and FF figures do not predict sign-off's for this register.
-
-* The closing run from a clean checkout: lane v8 and top run 10 by `make` in a fresh clone with an
-  empty build folder. The first closing round stopped with DRT-1231 on a pin it had not touched; the
-  fallback of a30ae9c (every signal wire routed again from its guides) finished it with no violation.
-* A launching-flop ECO stage after the closing rounds (flow/top/launch.tcl, b321251): repair may not
-  size scan flops, so each scan flop that launches the worst path into a lane input under the setup
-  margin becomes SDFHx4, then setup sizing and hold repair. On run 10 it took the flow's worst slack
-  from -61.6 to -38.6 ps (budget views); in run 10's flat timing tw_ at row 0 is within its budget
-  (594.4 against 600 ps; 621.3 in run 9).
-* The skew stage's port window is now scaled by the SDC's late derate (3c797d2): sign-off measures
-  port skew without it, and on run 10 the flow's derated differences divided by 1.05 matched sign-off's
-  within 0.5 ps. Run 10b (run 10 again from the skew stage) then closed the load counter's setup
-  (-40.3 to -7.2 ps, now elsewhere), but port skew grew to 15 registers over (59.6 ps), because the
-  delay step at sign-off is larger than the 35 ps the stage counts.
-* The V1.S.2 marker that sign-off found on runs 6, 6s, 8 and 9 is in the last-fix list again; run 10's
-  sign-off has no DRC marker.
-* A correlation report (flow/flat/view_slack.tcl, flow/flat/correlation.py, make flat-correlation):
-  the top timed through the lane's measured view against flat timing on the 20 worst lane ports of
-  every check, failing above 2% of the period; tests/correlation/check.sh (in CI) refuses five bad
-  inputs. Runs 9 and 10 pass, within 7.4 ps at func SS; run 10b fails at func FF setup (21.1 ps on
-  u_lane0/ctl_imm[0], which has 429 ps of slack there), a listed miss. The earlier open item (the view reading lane
-  paths up to 49 ps more kindly, run 8) does not recur on the budget-view layouts.
-* The two lane survivors of the twiddle read change are closed: their proof's assumption (no host
-  request at the dispatcher while the lanes are in reset) is now proved of the RTL with both clocks
-  free (tests/formal/reset_crossing.sby, k-induction with yices; a control run on a crossing that does
-  not wait for the reset fails at step 83, and a cover run reaches a request after reset). It holds for
-  an hclk edge in every 8 vclk cycles (the specification's clocks give one in 4); with one in 12 it
-  fails. All seven survivors in doc/verification.rst are now settled by proofs, and the survivors of top
-  sign-off 10 and lane sign-off v8 are among them (make mutant-proofs, 19 minutes, passing on the
-  working tree that became 2202860).
-* CI from a fresh clone with an empty HOME passed in about 19 minutes at 252eae7 (a local run of
-  .ci/run).
-* CI from a fresh clone with an empty HOME passed in 16 min 16 s at 8a8da75 and in 18 min 13 s at
-  95ed876 (local runs of .ci/run, the second beside a top closing round on 8 cores).
-* Trials that were not taken, each recorded with its figures: resistance-aware global routing and the
-  chain nets routed as clock nets (the second took the chains off M2 and M3 but slowed the clock trunks
-  and the worst slack went from -29.1 to -83.2 ps); trial run 11 with the launching cells sized at
-  placement and the chains kept from unbuffering (broadcast about 10 ps better, worst path elsewhere
-  22 ps worse, stopped after global routing); trial run 12 with every chain kept from placement's
-  unbuffering (placement -151.3 ps against -8.1 ps).
+* Why the flow read port skew 5 to 7 ps away from sign-off at TT and FF: sign-off takes a register's
+  latency midway between its early and late arrival at each corner, and centres the window on the mean
+  of all the clock's register clock pins. The measured-view stage took the late arrival divided by the
+  derate, and the mean of the port registers. With both changed (053c9c4, 1c4a33f) its figures on run
+  10d's layout equal sign-off's to 0.1 ps at SS, TT and FF, and it judges the window at all three.
+* Run 10e, that stage again on run 10d's launching-flop database: the two load-counter delay buffers
+  took smaller drives, and port skew came out at 46.2, 49.1 and 49.1 ps in the stage and in sign-off.
+* The lane budget rows: the plan now gives each over row with its cause, and an independent review of
+  a proposed budget re-derivation found that it would hide the top's clock faults, so the budgets stay
+  and the next run changes the clock (doc/design_review.rst, Review of the proposed budget
+  re-derivation).
 
 Open, each with its best figure and cause:
 
-* Top sign-off from a clean checkout (run 10d): one open item, port skew on u_dispatch.load_count_q[15]
-  at TT (51.2 ps) and FF (51.3 ps) against 50.9 ps. Its clock is delayed by a useful-skew buffer 11.7 um
-  from the leaf driver and 11.6 um from its two registers; on that wire sign-off's TT and FF deviations
-  exceed its SS one by about 5 ps, and the flow's extraction reads TT and FF 5 to 7 ps above
-  sign-off's, so the measured-view stage judges only SS. The next steps are an own delay buffer beside
-  the register (a short clock branch), and the flow's extraction made like sign-off's (which sets the
-  via resistances before extracting) so that TT and FF can be judged. Runs 10 and 10b failed on setup
-  behind ld_valid, port skew and one transition; 10c on port skew at TT alone.
-* Lane budgets in flat timing (run 10): ctl_ into the row-0 lanes at 637.7 and 635.1 against 600 ps
-  (the chain of ctl_imm[0] lost three of its four buffers to placement's unbuffering), xbo_data out of
-  lanes 0, 2, 3 and 7 up to 717.1 against 700 ps, st_data slew 89.0 against 84.7 ps at two pins. The
-  broadcasts need a launching flop of their own (the inverter behind one drove 21 of the top's loads as
-  well), chains kept whole through every repair, and hops that meet the lanes' 100 ps input transition
-  without repair's buffers.
+* Lane budgets in flat timing (above): ctl_ into the row-0 lanes at 644.7, 642.5 and 601.1 against
+  600 ps; xbo_data out of lanes 7, 0, 2 and 3 at 714.4, 708.3, 707.8 and 703.5 against 700 ps; st_data
+  slew at lane 0 (85.3 against 84.7 ps, and 38.8 against 37.7 ps at FF) and lane 4 (86.3 against
+  84.5 ps). Attempts so far: budget views in every stage before the last (run 9), broadcast chains
+  down the spine (run 9), launching scan flops upsized (run 10), trials with chains kept whole (trial
+  runs 11 and 12, not taken). The flow's own budget-view timing read the ctl_ overrun (-41.3 ps at the
+  launching-flop ECO) but not the xbo_data one, a gap not yet traced.
+* The correlation report differs at func FF setup (21.1 against 20.3 ps), a listed miss; the flat
+  budget rows and this miss are why `make signoff` fails after both levels pass.
+* The useful-skew stage still guards the port window with the late arrival divided by the derate; the
+  measured-view stage after it judges the window as sign-off does. The flow's extraction of the routed
+  top (flow/top/extract.tcl) runs without the platform's via resistances, which the stages that read it
+  set before they time; the measured-view stage's own extraction equals sign-off's.
 * The ECO stages time the functional mode only. The DRC deck draws 245 of the die's 1,222 windows, so
   a marker outside them is not seen.
-* Release: the release layouts (run 8, lane v7) pass sign-off but do not rebuild exactly; the layouts
-  that rebuild (run 10, lane v8) do not pass at the top. No release was made from run 10.
 * The locked cells limits are twice the specification's estimates (vpu_lane 56,000 against about
   28,000, barrow_vpu 36,000 against 18,000), so the size check is looser than the specification.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 goes out from commit 1c9dddc with the layouts of lane v7 (d1fdbab) and top run 8
-(f17165d). `signoff run --release` was run on both levels at 140e800, whose design, constraints and
-sign-off files are those of 1c9dddc (1c9dddc changed only the README, the integration notes and a run
-record):
+Release 1.1 goes out with the layouts of lane v8 and top run 10e, built by `make` from the committed
+files in a clean checkout. It supersedes Release 1.0 (lane v7 and top run 8, 1c9dddc), whose layouts
+passed sign-off but could not be rebuilt from their commit (the lane synthesis of that time did not
+repeat, fixed in 5a370bf). The release runs were made in the clean checkout at 3050ad7 (d270f4f for
+the recorded top sign-off); its flow, constraints, RTL and sign-off files are those of the release
+commit, which changes only documents and run records after it.
 
 | Level | Release run | Verdict | Figures against runs/signoff.csv |
 |---|---|---|---|
-| vpu_lane | build/signoff/vpu_lane_release2 | SIGNOFF PASS vpu_lane, 28 passed | record PASS (16 figures within 2%) |
-| barrow_vpu | build/signoff/barrow_vpu_release2 | SIGNOFF PASS barrow_vpu, 30 passed | record PASS (18 figures within 2%) |
+| vpu_lane | build/signoff/vpu_lane_release | SIGNOFF PASS vpu_lane, 28 passed | record PASS (16 figures within 2%) |
+| barrow_vpu | build/signoff/barrow_vpu_release | SIGNOFF PASS barrow_vpu, 30 passed | record PASS (18 figures within 2%) |
 
-Flat timing of the release databases (build/flat8) fails: func SS -33.9 ps (ctl_imm into lane 1), and
-the lane budget table is over on timing in 17 to 22 rows a mode and corner; func FF, shift SS and
-shift FF setup and hold at every corner pass. `signoff/pending` is empty; the items that stay open are
-listed above. The hand-off views in build/handoff come from the same databases (make handoff at
-1c9dddc, 74 files with MANIFEST.csv). The clean-checkout repeat of `make signoff` that the release
-calls for was not run: run 8 was made by `make top-gds` from the committed files in a kept build
-folder, and its figures are those of the table above. The lane synthesis of that time did not repeat
-(fixed in 5a370bf), so a checkout of 1c9dddc no longer rebuilds lane v7 or run 8 exactly; the release
-databases are the ones named above, and the next release comes from the clean-checkout closing run.
-
-Since the release, the clean-checkout closing run (lane v8 and top runs 10 to 10d, above) passes at
-the lane and fails at the top (run 10d: one register's port skew at TT and FF), so no new release was
-made from it and `signoff run --release` was not run on it. runs/signoff.csv now holds the figures of
-lane sign-off v8 and top sign-off 10d (both --record); the release's figures are those of
-runs/signoff.csv at 1c9dddc. `make handoff` in the clean checkout builds the hand-off folder from
-run 10's databases (below in runs/top_trials_10.rst); that folder is not a release.
+Flat timing of the release databases meets setup and hold at SS and FF in both modes, and its lane
+budget table is over in 9, 1, 9 and 1 rows (Open, above); the correlation report differs in one check.
+`signoff/pending` is empty. `make handoff` in the same checkout builds the hand-off folder
+(74 files with MANIFEST.csv, doc/integration.rst gives what an integrator needs). The
+figures of the table above are those of the release runs.
 
 ## Using the repository
 

@@ -99,3 +99,9 @@ beside this file.
 | top run 10d (measured-view stage with the SS margin of 5.5 ps and LVT drives) | c20810e | barrow_vpu | GDS; the stage's own extraction through the measured views (one DRT-1231 mended on its net) | +5.4 | 0 | +12.2 (SS), +6.3 (FF) | 0 | 0 (router) | | top_trials_10.rst |
 | top sign-off 10d (--record, clean checkout) | c20810e | barrow_vpu | GDS, full sign-off: SIGNOFF FAIL (clocks: port skew 51.2 ps at TT and 51.3 ps at FF on load_count_q[15], 45.4 ps at SS; 28 passed; setup, hold, electrical, DRC pass) | met | 0 | +6.3 | 0 | 0 | | top_trials_10.rst, top_signoff_10d_excerpt.txt |
 | flat timing 10d | c20810e, lane sign-off v8 | both | final netlists: setup and hold met in func and shift at SS and FF; budget rows over 9, 1, 9, 1 (correlation not run) | +6.1 | 0 | +4.7 (FF) | | | | flat_timing_10d_excerpt.txt |
+| top run 10e (measured-view stage judging port skew as sign-off does, at SS, TT and FF) | 1c4a33f | barrow_vpu | GDS; the stage's own extraction through the measured views (port skew 46.2, 49.1, 49.1 ps) | +5.4 | 0 | +12.2 (SS), +6.3 (FF) | 0 | 0 (router) | | top_trials_10.rst |
+| top sign-off 10e (--record, clean checkout) | d270f4f | barrow_vpu | GDS, full sign-off: SIGNOFF PASS barrow_vpu, 29 passed | +5.4 | 0 | +6.3 | 0 | 0 | 8,108.5 | top_trials_10.rst, top_signoff_10e_excerpt.txt |
+| lane v8 --release (clean checkout) | d270f4f | vpu_lane | full sign-off with the release bars: SIGNOFF PASS vpu_lane, 28 passed, record 16 of 16 within 2% | +18.4 | 0 | +3.1 (FF) | 0 | 0 | 3,966.5 | top_trials_10.rst |
+| flat timing 10e | 3050ad7, lane sign-off v8 | both | final netlists: setup and hold met in func and shift at SS and FF; budget rows over 9, 1, 9, 1; correlation differs once (func FF setup, 21.1 against 20.3 ps) | +5.4 | 0 | +4.7 (FF) | | | | flat_timing_10e_excerpt.txt, flat_correlation_10e_excerpt.txt |
+| top run 10e --release (clean checkout) | 3050ad7 | barrow_vpu | full sign-off with the release bars: SIGNOFF PASS barrow_vpu, 30 passed, record 18 of 18 within 2% | +5.4 | 0 | +6.3 | 0 | 0 | 8,108.5 | top_trials_10.rst |
+| checks and hand-off of run 10e (clean checkout) | 3050ad7 | both | scan simulation (lane 2 chains, block 21 chains), four-state and latency benches, both floorplan checks PASS; make handoff: 74 files with MANIFEST.csv (Release 1.1) | | | | | | | top_trials_10.rst |
