@@ -618,9 +618,15 @@ the margin between the levels, and an independent review of that proposal (Barro
 Review of the proposed budget re-derivation) found it hid those faults, so the budgets stay. The next
 closing run instead clocks each crossbar group at the latency of its row's lanes and the broadcast
 flops at the row-0 lanes' latency, judged at the tree with the budget views and then in flat timing.
-The flow already reads the ctl_ overrun (its launching-flop ECO ends at -41.3 ps at SS through the
-budget views, on ctl_imm_q[0] into lane 0) but reads xbo_data within budget, a gap between the budget
-view and flat timing on lane outputs that is still to be traced. The budget views of lane v8 count
+Run 10e's sign-off shows the room for both moves at SS. The paths into the broadcast flops have 127.1 ps
+of setup slack for ctl_imm_q and 77.9 to 182.9 ps for the other broadcasts, except ctl_ld_vd_q
+(32.2 ps), whose rows are within budget. The paths out of the crossbar's sample flops have 634 ps or
+more in every group but lane 1's (277.3 ps). Moving the crossbar later raises the mean latency that
+the port window is centred on by about 5 ps at SS, and the earliest register lies 27.1 ps before the
+mean. The xbo_data early side keeps 66.8 to 99.1 ps at FF before the move. The flow already reads the
+ctl_ overrun (its launching-flop ECO ends at -41.3 ps at SS through the budget views, on ctl_imm_q[0]
+into lane 0) but reads xbo_data within budget, a gap between the budget view and flat timing on lane
+outputs that is still to be traced. The budget views of lane v8 count
 the lane's register latency as 282.4 ps at SS and 155.2 ps at FF.
 
 Store output budget
