@@ -618,6 +618,12 @@ the margin between the levels, and an independent review of that proposal (Barro
 Review of the proposed budget re-derivation) found it hid those faults, so the budgets stay. The next
 closing run instead clocks each crossbar group at the latency of its row's lanes and the broadcast
 flops at the row-0 lanes' latency, judged at the tree with the budget views and then in flat timing.
+The tree stage balanced every top branch to one target on placement estimates: 640.8 ps at SS, the
+lane pins' mean arrival of 358.4 ps plus the lane's register latency of 282.4 ps (its cts_balance.txt
+report). Routed and extracted, the lane pins arrive at 340.9 ps (midway between early and late, lane
+0) and the sample flops of lane 1's crossbar group at 574.7 ps, so that balance did not survive
+routing, by about 65 ps on that branch. The next run therefore balances the top's branches again on
+the routed database with extracted parasitics, with the same procedure, before the closing rounds.
 Run 10e's sign-off shows the room for both moves at SS. The paths into the broadcast flops have 127.1 ps
 of setup slack for ctl_imm_q and 77.9 to 182.9 ps for the other broadcasts, except ctl_ld_vd_q
 (32.2 ps), whose rows are within budget. The paths out of the crossbar's sample flops have 634 ps or
