@@ -629,10 +629,11 @@ of setup slack for ctl_imm_q and 77.9 to 182.9 ps for the other broadcasts, exce
 (32.2 ps), whose rows are within budget. The paths out of the crossbar's sample flops have 634 ps or
 more in every group but lane 1's (277.3 ps). Moving the crossbar later raises the mean latency that
 the port window is centred on by about 5 ps at SS, and the earliest register lies 27.1 ps before the
-mean. The xbo_data early side keeps 66.8 to 99.1 ps at FF before the move. The flow already reads the
-ctl_ overrun (its launching-flop ECO ends at -41.3 ps at SS through the budget views, on ctl_imm_q[0]
-into lane 0) but reads xbo_data within budget, a gap between the budget view and flat timing on lane
-outputs that is still to be traced. The budget views of lane v8 count
+mean. The xbo_data early side keeps 66.8 to 99.1 ps at FF before the move. Timed through the budget views,
+run 10e's launching-flop database reads both overruns (ctl_imm[0] into lane 0 at -46.2 ps, lane 7's
+xbo_data[38] at -47.9 ps), so the flow sees them and its data-path repair did not close them. On
+outputs the view is about 34 ps stricter than flat timing, as it counts from the lane pin's late
+arrival and the lane's own register latency. The budget views of lane v8 count
 the lane's register latency as 282.4 ps at SS and 155.2 ps at FF.
 
 Store output budget

@@ -98,8 +98,9 @@ Open, each with its best figure and cause:
   slew at lane 0 (85.3 against 84.7 ps, and 38.8 against 37.7 ps at FF) and lane 4 (86.3 against
   84.5 ps). Attempts so far: budget views in every stage before the last (run 9), broadcast chains
   down the spine (run 9), launching scan flops upsized (run 10), trials with chains kept whole (trial
-  runs 11 and 12, not taken). The flow's own budget-view timing read the ctl_ overrun (-41.3 ps at the
-  launching-flop ECO) but not the xbo_data one, a gap not yet traced.
+  runs 11 and 12, not taken). Timed through the budget views, run 10e's databases read both
+  overruns (ctl_imm[0] into lane 0 at -46.2 ps, lane 7's xbo_data[38] at -47.9 ps on the
+  launching-flop database), which no data-path repair of the flow closed.
 * The correlation report differs at func FF setup (21.1 against 20.3 ps), a listed miss; the flat
   budget rows and this miss are why `make signoff` fails after both levels pass.
 * The useful-skew stage still guards the port window with the late arrival divided by the derate; the
