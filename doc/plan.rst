@@ -608,8 +608,10 @@ path from or to those ports is timed against the present budget):
      - 85.3 against 84.7 ps (lane 0, st_data[16]), 86.3 against 84.5 ps (lane 4, st_data[6]); 38.8
        against 37.7 ps at FF (lane 0)
      - the lane's own slew with its 20 fF load
-     - The loads are within (18.3 and 18.1 fF against 20 fF); the cause is not yet read. Both pins are
-       on west lanes, whose channel wires are the shorter ones.
+     - The loads are within (18.3 and 18.1 fF against 20 fF). Lane 4's st_data[6] runs 97.3 um from
+       the pin straight to its strip-end buffer, the longest of the 512 st_data nets (the other west
+       nets span 64.6 um at most, the east ones 69.3 um to their channel buffers); lane 0's st_data[16]
+       spans 60.3 um to a repair buffer. Pin-to-load spans of run 10e's final layout.
 
 Two of the three are the top's clock, not its wires: the crossbar groups and the broadcast flops are
 not clocked at the common latency that the clock structure above asks for (the crossbar's registers
