@@ -75,7 +75,9 @@ Closed: the specification (doc/plan.rst, doc/interface.rst) with its review tabl
 of both levels (unchanged since d1fdbab), the testbench, and both levels through sign-off from a clean
 checkout, with the release bars (above). On run 10e and lane v8 the scan simulation, both floorplan
 checks, and the four-state and latency benches pass, and the hand-off folder builds (Release 1.1).
-All seven mutant survivors in doc/verification.rst are settled by proofs (make mutant-proofs).
+All seven mutant survivors in doc/verification.rst are settled by proofs (make mutant-proofs). CI
+(`.ci/run`, which runs `make ci`) passed from a fresh clone with an empty HOME in 19 minutes at
+0da5a1e (a local run).
 
 What the last session changed, with the run that shows it (runs/top_trials_10.rst, Run 10e):
 
