@@ -496,3 +496,67 @@ latency benches pass, and both floorplan checks pass (lane 54.5% placed and 56.1
 --release --out build/signoff/barrow_vpu_release``: SIGNOFF PASS barrow_vpu, 30 passed, record 18 of 18
 figures within 2%. ``make handoff``: 74 files with MANIFEST.csv, every file from checkout 3050ad7.
 These are the layouts of Release 1.1.
+
+Trials on run 10e: the top's clock moved on the routed database (not taken)
+-------------------------------------------------------------------------
+
+The lane budget rows that flat timing leaves over on run 10e come from the top's clock (Barrow-VPU
+plan, The budgets as built): the crossbar groups of lanes 0 and 1 are clocked about 33 ps before those
+lanes' registers, and the broadcast flops of the ctl_ bits 48 ps after the row-0 lanes' registers.
+Both moves were tried on run 10e's measured-view database in a scratch folder, each as an extra step of
+the measured-view stage (the stage's own setup, port-skew procedures, legalization, routing of the
+changed nets and extraction), and judged by flat timing of the result (func SS and FF, the scripts of
+make flat-timing with the trial's netlist and extraction in place of sign-off's). Neither is in the
+flow.
+
+Crossbar groups. Each crossbar clock gate's registers were brought to the midway latency of the lane
+of the same index (its clock pin's midway arrival plus 270.3 ps, the lane registers' latency in place
+from flat timing) with BUFx4 delay buffers ahead of the gate, one buffer for each 35 ps short. The
+gates of lanes 0 and 1 read 575 to 587 ps against targets of 610 ps and got one buffer each (8), and
+two gates each of lanes 6 and 7 one buffer (4); 12 buffers, 24 nets routed again, no router violation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure (func)
+     - Run 10e
+     - Trial
+   * - Flat setup and hold at SS
+     - +5.4 ps, +12.3 ps
+     - +6.5 ps, +13.1 ps
+   * - Flat hold at FF
+     - +4.7 ps
+     - +4.7 ps
+   * - xbo_data rows, worst use at SS
+     - 714.4 ps (4 rows over 700)
+     - 684.6 ps (none over)
+   * - xbo_data early side at FF, least
+     - 66.8 ps
+     - 57.4 ps
+   * - xbi_data, worst use at SS and early side at FF
+     - 277.5 ps, 27.7 ps
+     - 311.0 ps, 27.7 ps
+   * - Lane budget rows over, func SS and FF
+     - 9 and 1
+     - 5 and 1 (ctl_ and st_data only)
+   * - Port skew at SS, TT, FF (the stage's extraction)
+     - 46.2, 49.1, 49.1 ps
+     - 45.3, 48.4, 48.6 ps
+
+Broadcast flops. On top of the crossbar trial, every flop that launches a ctl_ or rst_n input of lanes
+0 to 3 with more than 590 ps of use was connected two tree levels higher (10 flops, ctl_imm_q[0] among
+them; ctl_ld_vd_q[1] was kept, its inputs having 31.9 ps of setup slack). Flat timing: ctl_imm[0] came
+within budget, but the rows of lanes 0 and 1 stay over at 611.4 and 611.0 ps, now at ctl_vs1[2], a flop
+that was not moved: the ten flops added load to the upper net and made the rest of that branch later.
+Setup at SS fell to -14.8 ps (ctl_imm_q[2] into perm_sel_q[6]) and hold to -6.7 ps at SS and FF (the
+moved flops into scan inputs and tw_wdata_q of the dispatcher), and port skew reached 49.0 ps at SS
+and 49.8 ps at FF. The move belongs in the tree stage, with a branch of its own at the row-0 lanes'
+latency for the broadcast flops, so that the rest of the north region keeps its balance, and with hold
+repair on the short dispatcher paths out of those flops before routing.
+
+What the trials settle for the next closing run: the crossbar groups are balanced again on the routed
+and extracted database (the crossbar step above, which closed every xbo_data row; the xbo_data early side
+lost 9.4 ps at FF and the xbi_data use grew by 33.5 ps, both well inside their budgets); the broadcast flops get their own branch
+in the tree stage; and lane 4's st_data[6], which runs 97.3 um straight to its strip-end buffer, gets a
+buffer in the spine beside the lane pin, as the east lanes' channel buffers do.

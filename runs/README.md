@@ -105,3 +105,5 @@ beside this file.
 | flat timing 10e | 3050ad7, lane sign-off v8 | both | final netlists: setup and hold met in func and shift at SS and FF; budget rows over 9, 1, 9, 1; correlation differs once (func FF setup, 21.1 against 20.3 ps) | +5.4 | 0 | +4.7 (FF) | | | | flat_timing_10e_excerpt.txt, flat_correlation_10e_excerpt.txt |
 | top run 10e --release (clean checkout) | 3050ad7 | barrow_vpu | full sign-off with the release bars: SIGNOFF PASS barrow_vpu, 30 passed, record 18 of 18 within 2% | +5.4 | 0 | +6.3 | 0 | 0 | 8,108.5 | top_trials_10.rst |
 | checks and hand-off of run 10e (clean checkout) | 3050ad7 | both | scan simulation (lane 2 chains, block 21 chains), four-state and latency benches, both floorplan checks PASS; make handoff: 74 files with MANIFEST.csv (Release 1.1) | | | | | | | top_trials_10.rst |
+| trial: crossbar groups at their lanes' latency on run 10e (not taken) | 5546edf, scratch step of the measured-view stage | barrow_vpu | routed and extracted in a scratch folder (12 delay buffers, 24 nets); flat timing func: xbo_data rows all within (684.6 ps at worst), rows over 5 at SS and 1 at FF | +6.5 (flat) | 0 | +4.7 (flat, FF) | | 0 (router) | | top_trials_10.rst |
+| trial: broadcast flops two tree levels earlier, on the crossbar trial (not taken) | 5546edf, scratch | barrow_vpu | routed and extracted in a scratch folder (10 flops); flat: ctl_imm[0] within, lanes 0 and 1 still at 611 ps on a flop not moved; setup -14.8 ps, hold -6.7 ps | -14.8 (flat) | -27.6 | -6.7 (flat) | | 0 (router) | | top_trials_10.rst |
