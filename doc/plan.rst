@@ -627,9 +627,12 @@ report). Routed and extracted, the lane pins arrive at 340.9 ps (midway between 
 routing, by about 65 ps on that branch. The next run therefore balances the crossbar groups again on
 the routed database with extracted parasitics. A trial of that step on run 10e (12 delay buffers
 ahead of the crossbar clock gates) brought every xbo_data row within budget in flat timing (684.6 ps
-at worst) and changed no other row. Moving the broadcast flops onto a higher net of the routed tree
-did not work in a second trial, because the added load made the rest of the north region later, so
-their own branch is made in the tree stage (runs/top_trials_10.rst, Trials on run 10e).
+at worst) and changed no other row. Moving the broadcast flops earlier on the routed tree did not
+work in two further trials: on a higher net their load made the rest of the north region later, and on
+branches of their own they left the port window, because they are port registers (ctl_imm_q[1] at
+84.5 ps from the mean). They can move at most about 45 ps before the mean latency, so the next run
+gives them their own branch in the tree stage within that bound and shortens the broadcast's spine
+path (runs/top_trials_10.rst, Trials on run 10e).
 Run 10e's sign-off shows the room for both moves at SS. The paths into the broadcast flops have 127.1 ps
 of setup slack for ctl_imm_q and 77.9 to 182.9 ps for the other broadcasts, except ctl_ld_vd_q
 (32.2 ps), whose rows are within budget. The paths out of the crossbar's sample flops have 634 ps or

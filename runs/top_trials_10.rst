@@ -555,8 +555,19 @@ and 49.8 ps at FF. The move belongs in the tree stage, with a branch of its own 
 latency for the broadcast flops, so that the rest of the north region keeps its balance, and with hold
 repair on the short dispatcher paths out of those flops before routing.
 
+A third trial gave the moved flops branches of their own: each flop went to the lowest tree level that
+made it early enough (a new BUFx12 driven from that level's net, six of them for ten flops), and the
+short dispatcher paths out of those flops got BUFx2 delay buffers at their failing load pins (three
+rounds, ten buffers). The other flops of the branch then kept their arrival, but the ctl_ broadcast
+flops turned out to be port registers: ctl_imm_q[1], moved about 93 ps earlier, lay 84.5 ps from the
+mean at SS against the 50.9 ps window. Setup came to -20.3 ps at SS and hold to -20.2 ps at FF in the
+stage's extraction, so flat timing was not run. The broadcast flops can therefore move at most about
+45 ps before the mean latency (602 ps at SS), which ctl_imm_q[0] (620.1 ps, 61 ps to gain) only just
+allows; the spine path of the broadcast has to get shorter as well.
+
 What the trials settle for the next closing run: the crossbar groups are balanced again on the routed
 and extracted database (the crossbar step above, which closed every xbo_data row; the xbo_data early side
-lost 9.4 ps at FF and the xbi_data use grew by 33.5 ps, both well inside their budgets); the broadcast flops get their own branch
-in the tree stage; and lane 4's st_data[6], which runs 97.3 um straight to its strip-end buffer, gets a
+lost 9.4 ps at FF and the xbi_data use grew by 33.5 ps, both well inside their budgets); the broadcast flops, which are port registers,
+get their own branch in the tree stage no more than about 45 ps before the mean latency, and their
+spine path gets shorter; and lane 4's st_data[6], which runs 97.3 um straight to its strip-end buffer, gets a
 buffer in the spine beside the lane pin, as the east lanes' channel buffers do.

@@ -104,8 +104,9 @@ Open, each with its best figure and cause:
   overruns (ctl_imm[0] into lane 0 at -46.2 ps, lane 7's xbo_data[38] at -47.9 ps on the
   launching-flop database), which no data-path repair of the flow closed. Two trials on run 10e's
   routed database (runs/top_trials_10.rst): crossbar groups delayed to their lanes' latency closed
-  every xbo_data row (flat rows over 5 and 1); the broadcast flops moved up the routed tree did not
-  close ctl_ and cost setup and hold, so they get their own branch in the tree stage of the next run.
+  every xbo_data row (flat rows over 5 and 1); the broadcast flops moved earlier on the routed tree did
+  not close ctl_ (they are port registers, and may move only about 45 ps before the mean), so the next
+  run gives them their own branch in the tree stage and a shorter spine path.
 * The correlation report differs at func FF setup (21.1 against 20.3 ps), a listed miss; the flat
   budget rows and this miss are why `make signoff` fails after both levels pass.
 * The useful-skew stage still guards the port window with the late arrival divided by the derate; the
