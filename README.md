@@ -79,7 +79,7 @@ All seven mutant survivors in doc/verification.rst are settled by proofs (make m
 (`.ci/run`, which runs `make ci`) passed from a fresh clone with an empty HOME in 19 minutes at
 0da5a1e (a local run).
 
-What the last session changed, with the run that shows it (runs/top_trials_10.rst, Run 10e):
+Changes since run 10d, with the run that shows each (runs/top_trials_10.rst, Run 10e):
 
 * Why the flow read port skew 5 to 7 ps away from sign-off at TT and FF: sign-off takes a register's
   latency midway between its early and late arrival at each corner, and centres the window on the mean
@@ -102,17 +102,20 @@ Open, each with its best figure and cause:
   down the spine (run 9), launching scan flops upsized (run 10), trials with chains kept whole (trial
   runs 11 and 12, not taken). Timed through the budget views, run 10e's databases read both
   overruns (ctl_imm[0] into lane 0 at -46.2 ps, lane 7's xbo_data[38] at -47.9 ps on the
-  launching-flop database), which no data-path repair of the flow closed. Two trials on run 10e's
+  launching-flop database), which no data-path repair of the flow closed. Trials on run 10e's
   routed database (runs/top_trials_10.rst): crossbar groups delayed to their lanes' latency closed
   every xbo_data row (flat rows over 5 and 1); the broadcast flops moved earlier on the routed tree did
   not close ctl_ (they are port registers, and may move only about 45 ps before the mean), so the next
   run gives them their own branch in the tree stage and a shorter spine path.
 * The correlation report differs at func FF setup (21.1 against 20.3 ps), a listed miss; the flat
   budget rows and this miss are why `make signoff` fails after both levels pass.
+* The st_data slew rows: lane 4's st_data[6] runs 97.3 um from the pin straight to its strip-end
+  buffer, the longest of the 512 st_data nets; lane 0's st_data[16] spans 60.3 um to a repair buffer.
+  A buffer in the spine beside the pin, as the east lanes have, is the next step.
 * The useful-skew stage still guards the port window with the late arrival divided by the derate; the
   measured-view stage after it judges the window as sign-off does. The flow's extraction of the routed
-  top (flow/top/extract.tcl) runs without the platform's via resistances, which the stages that read it
-  set before they time; the measured-view stage's own extraction equals sign-off's.
+  top (flow/top/extract.tcl) runs without the platform's via resistances, which sign-off sets; the
+  measured-view stage's own extraction sets them and equals sign-off's.
 * The ECO stages time the functional mode only. The DRC deck draws 245 of the die's 1,222 windows, so
   a marker outside them is not seen.
 * The locked cells limits are twice the specification's estimates (vpu_lane 56,000 against about
@@ -123,9 +126,10 @@ Open, each with its best figure and cause:
 Release 1.1 goes out with the layouts of lane v8 and top run 10e, built by `make` from the committed
 files in a clean checkout. It supersedes Release 1.0 (lane v7 and top run 8, 1c9dddc), whose layouts
 passed sign-off but could not be rebuilt from their commit (the lane synthesis of that time did not
-repeat, fixed in 5a370bf). The release runs were made in the clean checkout at 3050ad7 (d270f4f for
-the recorded top sign-off); its flow, constraints, RTL and sign-off files are those of the release
-commit, which changes only documents and run records after it.
+repeat, fixed in 5a370bf). Release 1.1 is the commit that holds this README; its RTL, flow,
+constraints and sign-off files are those of 3050ad7, and the commits after it change only documents
+and run records. The release runs were made in the clean checkout: the lane's at d270f4f and the top's
+at 3050ad7 (the recorded top sign-off at d270f4f), which differ only in the top's record.
 
 | Level | Release run | Verdict | Figures against runs/signoff.csv |
 |---|---|---|---|
@@ -135,7 +139,8 @@ commit, which changes only documents and run records after it.
 Flat timing of the release databases meets setup and hold at SS and FF in both modes, and its lane
 budget table is over in 9, 1, 9 and 1 rows (Open, above); the correlation report differs in one check.
 `signoff/pending` is empty. `make handoff` in the same checkout builds the hand-off folder
-(74 files with MANIFEST.csv, doc/integration.rst gives what an integrator needs). The
+(74 files with MANIFEST.csv; doc/integration.rst gives what an integrator needs); it was run at
+3050ad7 and again at HANDOFF_COMMIT, for the integration notes with run 10e's figures. The
 figures of the table above are those of the release runs.
 
 ## Using the repository
