@@ -140,7 +140,7 @@ Flat timing of the release databases meets setup and hold at SS and FF in both m
 budget table is over in 9, 1, 9 and 1 rows (Open, above); the correlation report differs in one check.
 `signoff/pending` is empty. `make handoff` in the same checkout builds the hand-off folder
 (74 files with MANIFEST.csv; doc/integration.rst gives what an integrator needs); it was run at
-3050ad7 and again at HANDOFF_COMMIT, for the integration notes with run 10e's figures. The
+3050ad7 and again at 458456f, for the integration notes with run 10e's figures. The
 figures of the table above are those of the release runs.
 
 ## Using the repository

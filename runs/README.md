@@ -108,3 +108,4 @@ beside this file.
 | trial: crossbar groups at their lanes' latency on run 10e (not taken) | 5546edf, scratch step of the measured-view stage | barrow_vpu | routed and extracted in a scratch folder (12 delay buffers, 24 nets); flat timing func: xbo_data rows all within (684.6 ps at worst), rows over 5 at SS and 1 at FF | +6.5 (flat) | 0 | +4.7 (flat, FF) | | 0 (router) | | top_trials_10.rst |
 | trial: broadcast flops two tree levels earlier, on the crossbar trial (not taken) | 5546edf, scratch | barrow_vpu | routed and extracted in a scratch folder (10 flops); flat: ctl_imm[0] within, lanes 0 and 1 still at 611 ps on a flop not moved; setup -14.8 ps, hold -6.7 ps | -14.8 (flat) | -27.6 | -6.7 (flat) | | 0 (router) | | top_trials_10.rst |
 | trial: broadcast flops on branches of their own with hold buffers, on the crossbar trial (not taken) | 5546edf, scratch | barrow_vpu | routed and extracted in a scratch folder (6 clock buffers, 10 hold buffers); port skew 84.5 ps at SS on ctl_imm_q[1] (a port register), setup -20.3 ps, hold -20.2 ps (FF); flat timing not run | -20.3 | -63.1 | -20.2 (FF) | | 0 (router) | | top_trials_10.rst |
+| hand-off of Release 1.1 (clean checkout) | 458456f, run 10e and lane v8 | both | make handoff: 74 files with MANIFEST.csv, every file from checkout 458456f; all stages up to date | | | | | | | top_trials_10.rst |
