@@ -613,26 +613,54 @@ path from or to those ports is timed against the present budget):
        nets span 64.6 um at most, the east ones 69.3 um to their channel buffers); lane 0's st_data[16]
        spans 60.3 um to a repair buffer. Pin-to-load spans of run 10e's final layout.
 
-Two of the three are the top's clock, not its wires: the crossbar groups and the broadcast flops are
-not clocked at the common latency that the clock structure above asks for (the crossbar's registers
-span 535.3 to 714.9 ps at SS, the lanes' means 611.2 to 650.7 ps). Moving the budgets would only move
-the margin between the levels, and an independent review of that proposal (Barrow-VPU design review,
-Review of the proposed budget re-derivation) found it hid those faults, so the budgets stay. The next
-closing run instead clocks each crossbar group at the latency of its row's lanes and the broadcast
-flops at the row-0 lanes' latency, judged at the tree with the budget views and then in flat timing.
+The crossbar rows are the top's clock: the crossbar groups are not clocked at the common latency that
+the clock structure above asks for (the crossbar's registers span 535.3 to 714.9 ps at SS, the lanes'
+means 611.2 to 650.7 ps). The ctl_ rows are partly clock (the broadcast flops clocked 48 ps after the
+row-0 lanes) and mostly the broadcast's route. Moving the budgets would only move the margin between
+the levels, and an independent review of that proposal (Barrow-VPU design review, Review of the
+proposed budget re-derivation) found it hid those faults, so the budgets stay.
 The tree stage balanced every top branch to one target on placement estimates: 640.8 ps at SS, the
 lane pins' mean arrival of 358.4 ps plus the lane's register latency of 282.4 ps (its cts_balance.txt
 report). Routed and extracted, the lane pins arrive at 340.9 ps (midway between early and late, lane
 0) and the sample flops of lane 1's crossbar group at 574.7 ps, so that balance did not survive
-routing, by about 65 ps on that branch. The next run therefore balances the crossbar groups again on
-the routed database with extracted parasitics. A trial of that step on run 10e (12 delay buffers
-ahead of the crossbar clock gates) brought every xbo_data row within budget in flat timing (684.6 ps
-at worst) and changed no other row. Moving the broadcast flops earlier on the routed tree did not
-work in two further trials: on a higher net their load made the rest of the north region later, and on
+routing, by about 65 ps on that branch. Moving the broadcast flops earlier on the routed tree did not
+work in two trials: on a higher net their load made the rest of the north region later, and on
 branches of their own they left the port window, because they are port registers (ctl_imm_q[1] at
-84.5 ps from the mean). They can move at most about 45 ps before the mean latency, so the next run
-gives them their own branch in the tree stage within that bound and shortens the broadcast's spine
-path (runs/top_trials_10.rst, Trials on run 10e).
+84.5 ps from the mean). The broadcast's own path was the larger part: ctl_imm[0] left its register
+through the inverter that also feeds the permutation selects, which placement put 94 um east of the
+register among those loads, and then through a BUFx16f at the spine head that also feeds dispatcher
+logic, so the broadcast ran east and back west before it went down the spine (runs/top_trials_10.rst,
+Trials on run 10e).
+
+The flow therefore has a lane-budget ECO stage on the routed database, after the launching-flop ECO
+and before the measured-view stage (flow/top/budget.tcl). It works on the launching-flop ECO's
+extraction, through the budget views, and routes only the nets that it changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Row
+     - Edit
+   * - xbo_data
+     - Each crossbar clock gate's registers are brought to the register latency of their lane (the
+       lane pin's midway arrival plus the view's mean register latency, less the 12.1 ps by which flat
+       timing of run 10e read the lane registers below the view in place) with BUFx4 delay buffers
+       ahead of the gate, one for each whole 35 ps step. On run 10e this gives 12 buffers (the groups
+       of lanes 0 and 1, and two clones each of lanes 6 and 7).
+   * - ctl_ and the other broadcasts
+     - Each lane broadcast pin under the setup margin in the budget view has its spine chain traced
+       up to the head (the first cell whose driver also feeds other logic). The shared buffers and
+       inverters between the register and that head get twins, in the same order, spread along the
+       row and down the spine and fed from the register's output, so the chain gets a path of its own.
+       A chain that hangs on its register directly is left as it is.
+   * - st_data slew
+     - A lane output whose load is over 85% of the lane SDC's 20 fF gets a lighter load. Where its
+       only receiver lies along the strip more than 10 um from the pin's height, a BUFx4f goes in at the
+       channel's mouth. Otherwise the receiver at the mouth becomes a BUFx4f.
+
+The broadcast registers keep their clock, and nothing in the tree stage changes, so the port window
+is not touched.
 Run 10e's sign-off shows the room for both moves at SS. The paths into the broadcast flops have 127.1 ps
 of setup slack for ctl_imm_q and 77.9 to 182.9 ps for the other broadcasts, except ctl_ld_vd_q
 (32.2 ps), whose rows are within budget. The paths out of the crossbar's sample flops have 634 ps or

@@ -294,15 +294,34 @@ top-extract-launch: top-launch
 	  --set RCX_RULES=$(TOP_RCX_RULES) \
 	  -- $(TOP_BACKEND_OPENROAD) flow/top/extract.tcl
 
-top-measured: top-extract-launch
+# The lane-budget ECO (flow/top/budget.tcl), against the extraction of the launching-flop ECO and timed
+# through the budget views: the crossbar's clock gates delayed to their lanes' register latency, lane
+# broadcasts split from the top's own loads, and the most loaded lane outputs given a lighter load.
+top-budget: top-extract-launch
+	$(TOP_STAGE) --name top_budget --output $(TOP_DIR)/5_8_budget.odb --log $(TOP_DIR)/logs/5_8_budget.log \
+	  --inputs flow/top/budget.tcl $(TOP_CORNER_INPUTS) $(TOP_LANE_LIB_SS) $(TOP_DIR)/5_8_launch.odb $(TOP_DIR)/5_8_launch.spef \
+	  $(TOP_BASE_SETTINGS) $(TOP_CORNER_SETTINGS) --set THREADS=$(TOP_ROUTE_THREADS) \
+	  --set INPUT=$(TOP_DIR)/5_8_launch.odb --set SPEF=$(TOP_DIR)/5_8_launch.spef --set OUTPUT=$(TOP_DIR)/5_8_budget.odb \
+	  --set LANE_LIB_SS=$(TOP_LANE_LIB_SS) --set SETUP_MARGIN=$(TOP_SETUP_MARGIN) --set WEST_STRIP=$(TOP_WEST_STRIP) \
+	  --set REPORT_DIR=$(TOP_DIR)/reports/budget \
+	  -- $(TOP_ROUTE_TASKSET) openroad -no_init -exit flow/top/budget.tcl
+
+top-extract-budget: top-budget
+	$(TOP_STAGE) --name top_extract_budget --output $(TOP_DIR)/5_8_budget.spef --log $(TOP_DIR)/logs/5_8_budget_extract.log \
+	  --inputs flow/top/extract.tcl $(TOP_COMMON) $(TOP_DIR)/5_8_budget.odb $(TOP_RCX_RULES) \
+	  $(TOP_BASE_SETTINGS) --set INPUT=$(TOP_DIR)/5_8_budget.odb --set OUTPUT=$(TOP_DIR)/5_8_budget.spef \
+	  --set RCX_RULES=$(TOP_RCX_RULES) \
+	  -- $(TOP_BACKEND_OPENROAD) flow/top/extract.tcl
+
+top-measured: top-extract-budget
 	$(TOP_STAGE) --name top_measured --output $(TOP_DIR)/5_8_measured.odb --log $(TOP_DIR)/logs/5_8_measured.log \
 	  --inputs flow/top/measured.tcl flow/corners.tcl $(TOP_COMMON) $(TOP_SDC_FUNC) $(TOP_MEASURED_SLOW_LIBS) \
-	  $(TOP_MEASURED_FAST_LIBS) $(TOP_MEASURED_TYPICAL_LIBS) $(ASAP7)/setRC.tcl $(TOP_DIR)/5_8_launch.odb $(TOP_DIR)/5_8_launch.spef $(TOP_RCX_RULES) \
+	  $(TOP_MEASURED_FAST_LIBS) $(TOP_MEASURED_TYPICAL_LIBS) $(ASAP7)/setRC.tcl $(TOP_DIR)/5_8_budget.odb $(TOP_DIR)/5_8_budget.spef $(TOP_RCX_RULES) \
 	  $(TOP_BASE_SETTINGS) --set 'SLOW_LIB_FILES=$(TOP_MEASURED_SLOW_LIBS)' --set 'FAST_LIB_FILES=$(TOP_MEASURED_FAST_LIBS)' \
 	  --set 'TYPICAL_LIB_FILES=$(TOP_MEASURED_TYPICAL_LIBS)' \
 	  --set TOP_SDC=$(TOP_SDC_FUNC) --set SET_RC=$(ASAP7)/setRC.tcl \
 	  --set SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) --set CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) --set THREADS=$(TOP_ROUTE_THREADS) \
-	  --set INPUT=$(TOP_DIR)/5_8_launch.odb --set SPEF=$(TOP_DIR)/5_8_launch.spef --set OUTPUT=$(TOP_DIR)/5_8_measured.odb \
+	  --set INPUT=$(TOP_DIR)/5_8_budget.odb --set SPEF=$(TOP_DIR)/5_8_budget.spef --set OUTPUT=$(TOP_DIR)/5_8_measured.odb \
 	  --set SETUP_MARGIN=$(TOP_MEASURED_SETUP_MARGIN) --set HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
 	  --set RCX_RULES=$(TOP_RCX_RULES) --set WEST_STRIP=$(TOP_WEST_STRIP) \
 	  --set REPORT_DIR=$(TOP_DIR)/reports/measured \
@@ -315,7 +334,7 @@ TOP_GDS_FILES = $(ASAP7)/gds/asap7sc7p5t_28_R_220121a.gds $(ASAP7)/gds/asap7sc7p
 TOP_LANE_GDS ?= build/vpu_lane/6_final.gds
 
 # The final stage takes the last ECO stage's database: TOP_ECO=7 (the default) runs two rounds, the
-# useful-skew stage, two closing rounds, the launching-flop ECO and the measured-view stage, 6 stops
+# useful-skew stage, two closing rounds, the launching-flop ECO, the lane-budget ECO and the measured-view stage, 6 stops
 # after the launching-flop ECO, 5 after the second closing round, 4 after the first, 3 after the useful
 # skew, 2 after the two rounds, 1 after one round, and 0 takes the routed database as it is.
 TOP_ECO ?= 7
