@@ -661,17 +661,25 @@ extraction, through the budget views, and routes only the nets that it changes.
 
 The broadcast registers keep their clock, and nothing in the tree stage changes, so the port window
 is not touched.
-Run 10e's sign-off shows the room for both moves at SS. The paths into the broadcast flops have 127.1 ps
-of setup slack for ctl_imm_q and 77.9 to 182.9 ps for the other broadcasts, except ctl_ld_vd_q
-(32.2 ps), whose rows are within budget. The paths out of the crossbar's sample flops have 634 ps or
-more in every group but lane 1's (277.3 ps). Moving the crossbar later raises the mean latency that
-the port window is centred on by about 5 ps at SS, and the earliest register lies 27.1 ps before the
-mean. The xbo_data early side keeps 66.8 to 99.1 ps at FF before the move. Timed through the budget views,
-run 10e's launching-flop database reads both overruns (ctl_imm[0] into lane 0 at -46.2 ps, lane 7's
-xbo_data[38] at -47.9 ps), so the flow sees them and its data-path repair did not close them. On
-outputs the view is about 34 ps stricter than flat timing, as it counts from the lane pin's late
-arrival and the lane's own register latency. The budget views of lane v8 count
-the lane's register latency as 282.4 ps at SS and 155.2 ps at FF.
+Run 10e's sign-off shows the room for the crossbar move at SS. The paths out of the crossbar's sample
+flops have 634 ps or more in every group but lane 1's (277.3 ps), and the xbo_data early side keeps
+66.8 to 99.1 ps at FF before the move (a 35 ps step at SS is about 19 ps at FF). The crossbar's
+registers are not port registers, and the 12 steps move about 120 of the 6,388 register clock pins
+that the port window's mean counts, so the mean rises by about 1 ps (601.8 to 602.7 ps at SS in the
+trial on run 10e). The broadcast registers keep their clock. Their other loads (the permutation
+selects) keep their own path, and the register's output gains one twin input of 2.2 fF beside it.
+
+A broadcast is taken when its pin has less than the flow's setup margin of 5 ps in the budget view
+at SS. Timed through the budget views, run 10e's launching-flop database reads both overruns
+(ctl_imm[0] into lane 0 at -46.2 ps, lane 7's xbo_data[38] at -47.9 ps), so the flow sees them, and
+its data-path repair did not close them. On outputs the view is about 34 ps stricter than flat timing,
+as it counts from the lane pin's late arrival and the lane's own register latency, so the xbo_data
+paths may still read about -13 ps in the view after the move while flat timing is within. The budget
+views of lane v8 count the lane's register latency as 282.4 ps at SS and 155.2 ps at FF. The 12.1 ps
+offset is a figure of lane v8 in place, from flat timing, since the top sees the lane only through its
+view, and it must be measured again when the lane changes. A lighter receiver is a BUFx4f of 0.95 fF
+input in place of a BUFx12f of 2.18 fF (SS), and a mouth buffer stands in the strip beside the
+channel's end (x below the lanes' west edge at 14.58 um), never in the channel itself.
 
 Store output budget
 ~~~~~~~~~~~~~~~~~~~
