@@ -571,3 +571,94 @@ lost 9.4 ps at FF and the xbi_data use grew by 33.5 ps, both well inside their b
 get their own branch in the tree stage no more than about 45 ps before the mean latency, and their
 spine path gets shorter; and lane 4's st_data[6], which runs 97.3 um straight to its strip-end buffer, gets a
 buffer in the spine beside the lane pin, as the east lanes' channel buffers do.
+
+Run 10f: the lane-budget stage
+------------------------------
+
+The trials above found that the crossbar groups need their lanes' latency, and that the ctl_ rows do
+not yield to the broadcast registers' clock. Read again on run 10e's layout, most of the ctl_ overrun
+is route: ctl_imm[0] left its register at (91.3, 455.8) um through a BUFx12f, then an INVx8 that
+placement had put at (186.8, 459.3) um among the permutation selects it also feeds, then back west to
+a BUFx16f at the spine head, which feeds dispatcher logic as well. The wire from the register's
+buffer to the inverter took 47.8 ps at 144 ps of slew, and the spine hops of about 110 um took 59 ps
+of wire each at 178 ps of slew. The two st_data pins over in slew were the two most loaded lane
+outputs (18.37 and 18.18 fF, the next 16.5 fF): lane 0's st_data[16] behind a BUFx12f at the channel's
+mouth, lane 4's st_data[6] running 97.3 um to a strip buffer 47.7 um below the channel, with no buffer at
+the mouth.
+
+The lane-budget stage (flow/top/budget.tcl, Barrow-VPU plan, The budgets as built) does the three
+edits on the launching-flop database. Its first version gave each shared cell a twin beside the chain
+head, and on ctl_imm[0] it walked up one shared cell at a time, stacking twins at the head's location,
+so it was stopped before routing. The second gave each broadcast a path of its own from the register
+and was routed. Flat timing of its database (func, SS and FF, scratch) had every row within but
+ctl_imm[1] into lanes 0 and 1 (607.2 and 602.8 ps), whose spine hops still took 58.3 and 47.2 ps of
+wire, so the third adds a repeater halfway on each hop of more than 40 ps. That version ran in the
+clean checkout as run 10f (``make top-gds``; runs/top_budget_10f_changes.txt):
+
+* 12 BUFx4 delay buffers ahead of the crossbar gates of lanes 0 and 1 (eight) and two clones each of
+  lanes 6 and 7, the same as the trial;
+* ctl_imm[0] and ctl_imm[1] each a path of three twins (BUFx12f, INVx8 or INVx11, BUFx16f) and two hop
+  repeaters; eight other broadcast pins under the 5 ps margin hang on their registers directly and were
+  left as they were;
+* lane 0's st_data[16] receiver BUFx12f to BUFx4f, and a BUFx4f at lane 4's st_data[6] channel mouth;
+* 43 cells new, resized or moved, 46 nets routed again, no router violation.
+
+The measured-view stage after it resized two useful-skew delay buffers for the port window (port skew
+45.6, 50.5 and 50.1 ps at SS, TT and FF on its own extraction). The last-fix stage's one line, run
+10e's V1.S.2 marker beside a crossbar gate, found no cut within reach (fix.tcl stopped with an error),
+because that gate's clock net now comes from a new delay buffer; the list was emptied and the stage
+passed the database through. Sign-off found no DRC marker.
+
+``signoff run signoff/barrow_vpu.toml -j 14 --record`` (runs/top_signoff_10f_excerpt.txt): **SIGNOFF
+PASS barrow_vpu, 29 passed**. Flat timing, the correlation report, the scan simulation and both
+floorplan checks on the final layouts:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Run 10e
+     - Run 10f
+   * - Top sign-off setup at SS, TT, FF; shift SS
+     - +5.4, +120.4, +181.3; +36.7 ps
+     - +5.6, +118.9, +181.3; +27.9 ps
+   * - Top sign-off hold (FF)
+     - +6.3 ps
+     - +6.4 ps
+   * - Port skew at SS, TT, FF (against 50.9 ps)
+     - 46.2, 49.1, 49.1 ps
+     - 45.6, 50.5, 50.1 ps
+   * - Flat setup func SS, func FF, shift SS
+     - +5.4, +181.3, +36.7 ps
+     - +5.6, +181.3, +27.9 ps
+   * - Flat hold SS, FF
+     - +12.3, +4.7 ps
+     - +13.1, +4.7 ps
+   * - Lane budget rows over, func SS, func FF, shift SS, shift FF
+     - 9, 1, 9, 1
+     - 0, 0, 0, 0
+   * - Worst ctl_ use, tw_ use (SS)
+     - 644.7 ps (lane 0), 596.9 ps (lane 0, tw_wdata[55])
+     - 596.0 ps (lane 1, ctl_vs1[0]), 597.0 ps (lane 0, tw_wdata[55])
+   * - Worst xbo_data use (SS)
+     - 714.4 ps (lane 7)
+     - 684.7 ps (lane 7)
+   * - Worst st_data slew, SS and FF
+     - 86.3 against 84.5, 38.8 against 37.7 ps
+     - 80.1 against 84.7, 36.1 against 37.7 ps
+   * - Worst xbi_data use (SS)
+     - 277.5 ps (lane 1)
+     - 311.0 ps (lane 1)
+   * - Correlation, view against flat
+     - 7 of 8 agree
+     - 8 of 8 agree (largest 6.9 ps at func SS setup)
+   * - Placed cells at the top
+     - 54,522
+     - 54,545
+
+The tightest figures are the port window at TT (0.3 ps inside), the ctl_ and tw_ uses (4.0 and 3.0 ps
+inside 600 ps) and setup at SS (+5.6 ps, ctl_imm_q[2] into the permutation selects). The eight
+broadcast pins that hang on their registers directly have no fix in the stage, and tw_wdata[55] is one
+of them (596.9 ps in run 10e, unchanged). The crossbar move costs the crossbar's output stage 33.5 ps
+of xbi_data use, well inside its 600 ps.

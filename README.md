@@ -7,111 +7,96 @@ multiplies or one 16-sample permute. It is built in ASAP7 as two levels, the lan
 placed eight times, and the top level `barrow_vpu` with the permute crossbar, the op dispatcher, the
 west-edge load and store registers and the AHB-Lite slave on hclk.
 
-<img src="runs/top_run10e.png" width="150" alt="Routed top level"> <img src="runs/lane_place.png" width="270" alt="Placed lane">
+<img src="runs/top_run10f.png" width="150" alt="Routed top level"> <img src="runs/lane_place.png" width="270" alt="Placed lane">
 
-Left, the routed top (run 10e, the release layout): eight lanes (grey), the west strip (red), the
-crossbar groups beside each lane in the spine (blue and black), the dispatcher (green) and the AHB
-slave with its crossing (purple) in the north region, clock and delay buffers (orange), and the
-cell-free row channels (beige). Right, one placed lane: register bank red, twiddle unit blue,
-butterfly green, SRAM read registers purple, the two SRAMs grey. Only flops keep their unit's name after
-synthesis, so the other cells are drawn black.
+Left, the routed top (run 10f): eight lanes (grey), the west strip (red), the crossbar groups beside
+each lane in the spine (blue and black), the dispatcher (green) and the AHB slave with its crossing
+(purple) in the north region, clock and delay buffers (orange), and the cell-free row channels
+(beige). Right, one placed lane: register bank red, twiddle unit blue, butterfly green, SRAM read
+registers purple, the two SRAMs grey. Only flops keep their unit's name after synthesis, so the other
+cells are drawn black.
 
-**Both levels are signed off, from a clean checkout.** In a fresh clone whose build folder started
-empty, `make` built lane v8 and top run 10e (a stage runs again whenever the content of its inputs
-changes, so the folder holds what the committed files make), and the project's sign-off gives **SIGNOFF PASS vpu_lane**
-(28 passed, lane v8) and **SIGNOFF PASS barrow_vpu** (29 passed, top run 10e, d270f4f): setup +5.4 ps
-at SS, hold +6.3 ps, port skew 49.1 ps against 50.9 ps, clock-pin slew 56.3 ps at TT, no transition or
-load miss, DRC clean in the deck's windows, LVS, equivalence, gate simulation, mutants, power 57.6 mW
-and IR drop 0.32%. `signoff run --release` passes at both levels on the same layouts (Release 1.1).
-
-**The design is not closed across the hierarchy.** Flat timing of both final netlists meets setup and
-hold in func and shift at SS and FF (func SS +5.4 ps, hold +4.7 ps at FF), but the lane budget table is
-over in 9 rows at SS and 1 at FF in each mode: the ctl_ broadcast into the row-0 lanes (up to 644.7
-against 600 ps), xbo_data out of four lanes (up to 714.4 against 700 ps) and the slew of two st_data
-pins (up to 1.8 ps over). The first two are the top's clock: the broadcast flops are clocked 48 ps
-after the row-0 lanes' registers and the crossbar's sample flops up to 101 ps before the lanes that
-feed them (Barrow-VPU plan, The budgets as built). A closing run with the clock change is the next
-step. The top timed through the lane's view and flat timing agree on the worst lane ports within 2%
-of the period in seven of eight checks; at func FF setup they differ by 21.1 against 20.3 ps, on a
-port with 429 ps of slack.
+**Both levels are signed off from a clean checkout, and the design is closed across the hierarchy.**
+In a fresh clone whose build folder started empty, `make` built lane v8 and the top (a stage runs
+again whenever the content of its inputs changes, so the folder holds what the committed files make).
+The project's sign-off gives **SIGNOFF PASS vpu_lane** (28 passed, lane v8) and **SIGNOFF PASS
+barrow_vpu** (29 passed, top run 10f, e450023): setup +5.6 ps at SS, hold +6.4 ps, port skew 50.5 ps
+against 50.9 ps, clock-pin slew 56.1 ps at TT, no transition or load miss, DRC clean in the deck's
+windows, LVS, equivalence, gate simulation, mutants, power 57.6 mW and IR drop 0.32%. Flat timing of
+both final netlists meets setup and hold in func and shift at SS and FF, and no lane budget row is
+over in timing, slew or load (ctl_ 596.0 against 600 ps at worst, xbo_data 684.7 against 700 ps,
+st_data slew 80.1 against 84.7 ps). The top timed through the lane's view and flat timing agree on the
+worst lane ports within 2% of the period in all eight checks. Run 10f added a lane-budget stage on
+the routed top (Barrow-VPU plan, The budgets as built). Release 1.2 is being made from these layouts
+(Release 1.2, below); Release 1.1 (run 10e) passed both sign-offs but was over budget in flat timing.
 
 ## Targets and results
 
 Figures come from the runs named in the last column; `runs/README.md` lists every run. Lane figures
-are lane v8 (built at 5a370bf, signed off at a30ae9c and again at d270f4f), top figures top run 10e
-(flow 1c4a33f, signed off at d270f4f), flat figures make flat-timing at 3050ad7 on those two.
+are lane v8 (built at 5a370bf, signed off at a30ae9c and again at d270f4f), top figures top run 10f
+(flow and sign-off at e450023), flat figures make flat-timing at e450023 on those two.
 
 | Item | Target | Measured | Run, commit |
 |---|---|---|---|
-| 4,096-point FFT | 3,300 cycles at most | 2,129 cycles | sign-off bench, +test=workload, top sign-off 10e, d270f4f |
-| Throughput, store in every op | 1 op per cycle | 1.000 | sign-off bench, +test=store_rate, top sign-off 10e |
-| Load latency | 4 cycles at most | 3 cycles in every lane, lane 7 included (RTL) | make latency-sim, 3050ad7 (RTL unchanged since d1fdbab) |
-| Permute latency | 7 cycles at most | 7 cycles in every lane (RTL) | make latency-sim, 3050ad7 (RTL unchanged since d1fdbab) |
+| 4,096-point FFT | 3,300 cycles at most | 2,129 cycles | sign-off bench, +test=workload, top sign-off 10f, e450023 |
+| Throughput, store in every op | 1 op per cycle | 1.000 | sign-off bench, +test=store_rate, top sign-off 10f |
+| Load latency | 4 cycles at most | 3 cycles in every lane, lane 7 included (RTL) | make latency-sim, e450023 (RTL unchanged since d1fdbab) |
+| Permute latency | 7 cycles at most | 7 cycles in every lane (RTL) | make latency-sim, e450023 (RTL unchanged since d1fdbab) |
 | Lane size | about 28,000 cells | 28,780 synthesized (25,102 without buffers and ties), 29,904 placed | lane sign-off v8 |
-| Top size | about 18,000 cells | 37,976 synthesized (32,554 without buffers and ties), 54,522 placed; doc/plan.rst gives the reason | top sign-off 10e |
-| Cells placed, both levels | about 242,000 | 293,754: the top's 54,522 and eight lanes of 29,904, standard cells with signal pins (fill and taps aside); 233,370 synthesized without buffers and ties (sign-off's all-levels count, 32,554 + 8 x 25,102) | top and lane sign-off, d270f4f |
-| Lane utilization | 54% at placement | 54.5% placed, 56.1% routed (+1.7 points) | lane floorplan check on lane v8's final layout, 3050ad7 |
+| Top size | about 18,000 cells | 37,976 synthesized (32,554 without buffers and ties), 54,545 placed; doc/plan.rst gives the reason | top sign-off 10f |
+| Cells placed, both levels | about 242,000 | 293,777: the top's 54,545 and eight lanes of 29,904, standard cells with signal pins (fill and taps aside); 233,370 synthesized without buffers and ties (sign-off's all-levels count, 32,554 + 8 x 25,102) | top sign-off 10f, e450023, lane sign-off v8, d270f4f |
+| Lane utilization | 54% at placement | 54.5% placed, 56.1% routed (+1.7 points) | lane floorplan check on lane v8's final layout, e450023 |
 | Lane setup at SS, placed | within 51 ps of 1,017.25 ps | +3.7 ps (ideal clock, 5% OCV, 30 ps uncertainty) | lane v8 placement |
 | Lane setup and hold, routed | 0 ps | setup +18.4 ps at SS, hold +3.1 ps at FF | lane sign-off v8 (SIGNOFF PASS) |
-| Top setup at SS, placed | within 51 ps | -8.1 ps against the budget views (ideal clock) | top run 10 placement, which runs 10b to 10e keep, 0accb35 |
-| Top setup, routed | 0 ps | SS +5.4 ps, TT +120.4 ps, FF +181.3 ps; shift SS +36.7 ps | top sign-off 10e (SIGNOFF PASS) |
-| Top hold, routed | 0 ps | +6.3 ps (FF), +12.3 ps (SS), +16.3 ps (TT) | top sign-off 10e |
-| Top clock | port registers within 5% of the period of the mean, clock-pin slew 60 ps at TT | latency 601.8 ps at SS (431.1 TT, 331.7 FF); port skew 46.2 ps (SS), 49.1 ps (TT), 49.1 ps (FF) against 50.9 ps; clock-pin slew 56.3 ps | top sign-off 10e, clocks PASS |
-| Electrical, both levels | Liberty and SDC limits | no transition, load or fanout miss | top sign-off 10e, lane sign-off v8 |
-| DRC, LVS, routing | clean | KLayout deck: 0 markers (the top in the 245 windows it drew of 1,222); LVS and routing pass | top sign-off 10e, lane sign-off v8 |
-| Flat timing, both levels | 0 ps, lane budgets held | func SS +5.4 ps, func FF +181.3 ps, shift SS +36.7 ps, shift FF +364.0 ps; hold +12.3 ps (SS), +4.7 ps (FF); **budget rows over 9 / 1 / 9 / 1** | make flat-timing, 3050ad7 |
-| View against flat timing, worst lane ports | within 2% of the period | 7 of 8 checks agree; func FF setup differs by 21.1 ps against 20.3 ps (u_lane0/ctl_imm[0], 428.6 ps of slack) | make flat-correlation, 3050ad7 |
-| Outline | 1.8:1, long west edge | 259.650 x 467.370 um, 1.8000 | top floorplan check on run 10e, 3050ad7 |
-| Channels between lanes | 12 um at most | 11.856 to 11.904 um, cell-free | top floorplan check on run 10e |
+| Top setup at SS, placed | within 51 ps | -8.1 ps against the budget views (ideal clock) | top run 10 placement, which runs 10b to 10f keep, 0accb35 |
+| Top setup, routed | 0 ps | SS +5.6 ps, TT +118.9 ps, FF +181.3 ps; shift SS +27.9 ps | top sign-off 10f (SIGNOFF PASS) |
+| Top hold, routed | 0 ps | +6.4 ps (FF), +13.1 ps (SS), +16.2 ps (TT) | top sign-off 10f |
+| Top clock | port registers within 5% of the period of the mean, clock-pin slew 60 ps at TT | latency 602.7 ps at SS (431.8 TT, 332.2 FF); port skew 45.6 ps (SS), 50.5 ps (TT), 50.1 ps (FF) against 50.9 ps; clock-pin slew 56.1 ps | top sign-off 10f, clocks PASS |
+| Electrical, both levels | Liberty and SDC limits | no transition, load or fanout miss | top sign-off 10f, lane sign-off v8 |
+| DRC, LVS, routing | clean | KLayout deck: 0 markers (the top in the 245 windows it drew of 1,222); LVS and routing pass | top sign-off 10f, lane sign-off v8 |
+| Flat timing, both levels | 0 ps, lane budgets held | func SS +5.6 ps, func FF +181.3 ps, shift SS +27.9 ps, shift FF +364.4 ps; hold +13.1 ps (SS), +4.7 ps (FF); no lane budget row over (worst ctl_ 596.0 against 600 ps, xbo_data 684.7 against 700 ps, st_data slew 80.1 against 84.7 ps) | make flat-timing, e450023 |
+| View against flat timing, worst lane ports | within 2% of the period | 8 of 8 checks agree (largest difference 6.9 ps at func SS setup, against 20.3 ps) | make flat-correlation, e450023 |
+| Outline | 1.8:1, long west edge | 259.650 x 467.370 um, 1.8000 | top floorplan check on run 10f, e450023 |
+| Channels between lanes | 12 um at most | 11.856 to 11.904 um, cell-free | top floorplan check on run 10f |
 | SLVT | 25% of cells at most | 0% at both levels (no SLVT library is loaded) | floorplan checks on the final layouts |
-| Static IR drop | 2.5% per rail (lane 1.0, top 1.5) | lane 0.32%, top 0.32% | lane sign-off v8, top sign-off 10e |
-| Power on the workload | estimate | 57.6 mW, of which the eight lanes 49.7 mW (6.21 mW each); abstract SRAM models | top sign-off 10e, lane sign-off v8 |
-| Scan | every chain shifts and captures | SCAN PASS on the final netlists: the lane's 2 chains alone, and the block's 21 chains with 30,852 scan flops | make scan-sim-final, 3050ad7 |
+| Static IR drop | 2.5% per rail (lane 1.0, top 1.5) | lane 0.32%, top 0.32% | lane sign-off v8, top sign-off 10f |
+| Power on the workload | estimate | 57.6 mW, of which the eight lanes 49.7 mW (6.21 mW each); abstract SRAM models | top sign-off 10f, lane sign-off v8 |
+| Scan | every chain shifts and captures | SCAN PASS on the final netlists: the lane's 2 chains alone, and the block's 21 chains with 30,852 scan flops | make scan-sim-final, e450023 |
 
 ## What is closed and what is open
 
 Closed: the specification (doc/plan.rst, doc/interface.rst) with its review table
 (doc/design_review.rst, including the reviews of every change since), the reference model, the RTL
-of both levels (unchanged since d1fdbab), the testbench, and both levels through sign-off from a clean
-checkout, with the release bars (above). On run 10e and lane v8 the scan simulation, both floorplan
-checks, and the four-state and latency benches pass, and the hand-off folder builds (Release 1.1).
-All seven mutant survivors in doc/verification.rst are settled by proofs (make mutant-proofs). CI
-(`.ci/run`, which runs `make ci`) passed from a fresh clone with an empty HOME in 19 minutes at
-0da5a1e (a local run).
+of both levels (unchanged since d1fdbab), the testbench, both levels through sign-off from a clean
+checkout, and flat timing across the hierarchy with every lane budget row held. On run 10f and lane v8
+the scan simulation (the lane's 2 chains alone, the block's 21), both floorplan checks, the four-state
+and latency benches and the correlation report pass. All seven mutant survivors in
+doc/verification.rst are settled by proofs (make mutant-proofs); the top's four survivors of run 10f
+are the same four. CI (`.ci/run`, which runs `make ci`) passed from a fresh clone with an empty HOME
+in 19 minutes at 0da5a1e (a local run), and on every landing since.
 
-Changes since run 10d, with the run that shows each (runs/top_trials_10.rst, Run 10e):
+Changes since run 10e, with the run that shows each (runs/top_trials_10.rst, Run 10f):
 
-* Why the flow read port skew 5 to 7 ps away from sign-off at TT and FF: sign-off takes a register's
-  latency midway between its early and late arrival at each corner, and centres the window on the mean
-  of all the clock's register clock pins. The measured-view stage took the late arrival divided by the
-  derate, and the mean of the port registers. With both changed (053c9c4, 1c4a33f) its figures on run
-  10d's layout equal sign-off's to 0.1 ps at SS, TT and FF, and it judges the window at all three.
-* Run 10e, that stage again on run 10d's launching-flop database: the two load-counter delay buffers
-  took smaller drives, and port skew came out at 46.2, 49.1 and 49.1 ps in the stage and in sign-off.
-* The lane budget rows: the plan now gives each over row with its cause, and an independent review of
-  a proposed budget re-derivation found that it would hide the top's clock faults, so the budgets stay
-  and the next run changes the clock (doc/design_review.rst, Review of the proposed budget
-  re-derivation).
+* A lane-budget stage on the routed top (flow/top/budget.tcl), between the launching-flop ECO and the
+  measured-view stage. It delays the crossbar clock gates of lanes 0, 1, 6 and 7 to their lanes'
+  register latency (12 BUFx4), gives the ctl_imm[0] and ctl_imm[1] broadcasts a path of their own from
+  their registers to the spine (the inverter that placement put 94 um east among the permutation
+  selects had carried them east and back), with repeaters on the longest spine hops, and lightens the
+  two most loaded lane outputs. An independent review of that plan change is in doc/design_review.rst
+  (Review of the lane-budget ECO stage).
+* The flat lane budget rows over went from 9, 1, 9 and 1 to none, and the correlation check that
+  differed at func FF setup now agrees.
+* The last-fix list is empty again: run 10e's V1.S.2 line no longer had a cut within reach, and
+  sign-off of run 10f found no marker.
 
 Open, each with its best figure and cause:
 
-* Lane budgets in flat timing (above): ctl_ into the row-0 lanes at 644.7, 642.5 and 601.1 against
-  600 ps; xbo_data out of lanes 7, 0, 2 and 3 at 714.4, 708.3, 707.8 and 703.5 against 700 ps; st_data
-  slew at lane 0 (85.3 against 84.7 ps, and 38.8 against 37.7 ps at FF) and lane 4 (86.3 against
-  84.5 ps). Attempts so far: budget views in every stage before the last (run 9), broadcast chains
-  down the spine (run 9), launching scan flops upsized (run 10), trials with chains kept whole (trial
-  runs 11 and 12, not taken). Timed through the budget views, run 10e's databases read both
-  overruns (ctl_imm[0] into lane 0 at -46.2 ps, lane 7's xbo_data[38] at -47.9 ps on the
-  launching-flop database), which no data-path repair of the flow closed. Trials on run 10e's
-  routed database (runs/top_trials_10.rst): crossbar groups delayed to their lanes' latency closed
-  every xbo_data row (flat rows over 5 and 1); the broadcast flops moved earlier on the routed tree did
-  not close ctl_ (they are port registers, and may move only about 45 ps before the mean), so the next
-  run gives them their own branch in the tree stage and a shorter spine path.
-* The correlation report differs at func FF setup (21.1 against 20.3 ps), a listed miss; the flat
-  budget rows and this miss are why `make signoff` fails after both levels pass.
-* The st_data slew rows: lane 4's st_data[6] runs 97.3 um from the pin straight to its strip-end
-  buffer, the longest of the 512 st_data nets; lane 0's st_data[16] spans 60.3 um to a repair buffer.
-  A buffer in the spine beside the pin, as the east lanes have, is the next step.
+* Thin margins: port skew 50.5 ps at TT against 50.9 ps, the ctl_ and tw_ uses 4.0 and 3.0 ps inside
+  600 ps, setup +5.6 ps at SS. The eight broadcast pins under the flow's 5 ps margin whose spine chain
+  hangs on its register directly (tw_wdata[55] at 597.0 ps among them) get no fix from the stage.
+* The stage's target counts the lane registers 12.1 ps below the view's latency, a figure of lane v8
+  in place from flat timing of run 10e; it must be measured again when the lane changes. Its rule for
+  st_data selects by load, not by slew (doc/design_review.rst).
 * The useful-skew stage still guards the port window with the late arrival divided by the derate; the
   measured-view stage after it judges the window as sign-off does. The flow's extraction of the routed
   top (flow/top/extract.tcl) runs without the platform's via resistances, which sign-off sets; the
@@ -120,6 +105,12 @@ Open, each with its best figure and cause:
   a marker outside them is not seen.
 * The locked cells limits are twice the specification's estimates (vpu_lane 56,000 against about
   28,000, barrow_vpu 36,000 against 18,000), so the size check is looser than the specification.
+
+## Release 1.2
+
+Release 1.2 is to go out with the layouts of lane v8 and top run 10f. Its closing run (`make signoff`
+in the clean checkout at the release commit) and the `signoff run --release` runs of both levels have
+not been made yet, so until this section says otherwise Release 1.1 below is the current release.
 
 ## Release 1.1
 

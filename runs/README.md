@@ -109,3 +109,7 @@ beside this file.
 | trial: broadcast flops two tree levels earlier, on the crossbar trial (not taken) | 5546edf, scratch | barrow_vpu | routed and extracted in a scratch folder (10 flops); flat: ctl_imm[0] within, lanes 0 and 1 still at 611 ps on a flop not moved; setup -14.8 ps, hold -6.7 ps | -14.8 (flat) | -27.6 | -6.7 (flat) | | 0 (router) | | top_trials_10.rst |
 | trial: broadcast flops on branches of their own with hold buffers, on the crossbar trial (not taken) | 5546edf, scratch | barrow_vpu | routed and extracted in a scratch folder (6 clock buffers, 10 hold buffers); port skew 84.5 ps at SS on ctl_imm_q[1] (a port register), setup -20.3 ps, hold -20.2 ps (FF); flat timing not run | -20.3 | -63.1 | -20.2 (FF) | | 0 (router) | | top_trials_10.rst |
 | hand-off of Release 1.1 (clean checkout) | 458456f, run 10e and lane v8 | both | make handoff: 74 files with MANIFEST.csv, every file from checkout 458456f; all stages up to date | | | | | | | top_trials_10.rst |
+| trial: lane-budget stage, second version, on run 10e's launching-flop database (not kept) | 495a3ba's stage without the hop repeaters (not committed) | barrow_vpu | routed (35 cells, 38 nets); flat timing func of its own database: every row within but ctl_imm[1] into lanes 0 and 1 (607.2, 602.8 ps); setup -7.2 ps before the measured-view stage | -7.2 (flat) | -19.4 | +4.7 (flat, FF) | | 0 (router) | | top_trials_10.rst |
+| top run 10f (clean checkout, make top-gds from run 10e's launching-flop database) | e450023 | barrow_vpu | lane-budget stage, measured-view stage, last fixes (empty list), final, GDS; signoff --record: SIGNOFF PASS barrow_vpu, 29 passed; port skew 45.6, 50.5, 50.1 ps | +5.6 | 0 | +6.4 (FF) | 0 | 0 | 8,112.5 | top_trials_10.rst, top_signoff_10f_excerpt.txt |
+| flat timing 10f | e450023, lane sign-off v8 | both | final netlists: setup and hold met in func and shift at SS and FF; no lane budget row over; correlation 8 of 8 agree | +5.6 | 0 | +4.7 (FF) | | | | flat_timing_10f_excerpt.txt, flat_correlation_10f_excerpt.txt |
+| checks of run 10f (clean checkout) | e450023 | both | scan simulation (lane 2 chains, block 21 chains), four-state and latency benches, both floorplan checks PASS | | | | | | | top_trials_10.rst |
