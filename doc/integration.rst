@@ -8,12 +8,11 @@ stand in two columns of four rows with a spine between them that holds the cross
 the west edge holds the load and store registers. The ports, the op word, the register map and the reset
 behaviour are specified in Barrow-VPU interface, and the structure and budgets in Barrow-VPU plan.
 
-Every layout figure on this page comes from top run 10e (built by make in a clean checkout, signed off
-at d270f4f: SIGNOFF PASS barrow_vpu, 29 checks) and from flat timing of its final netlists with those
+Every layout figure on this page comes from top run 10f (built by make in a clean checkout, signed off
+at e450023: SIGNOFF PASS barrow_vpu, 29 checks) and from flat timing of its final netlists with those
 of lane v8 (SIGNOFF PASS vpu_lane). Flat timing across both levels meets setup and hold at SS and FF in
-both modes, but the lane budget table is over in nine rows at SS (the ctl_ broadcast into the row-0
-lanes, xbo_data out of four lanes, the slew of two st_data pins), as Barrow-VPU plan explains under
-Budgets. The outline is the one fixed at RTL freeze, and the pin order is that of
+both modes, and every lane budget row is held in timing, slew and load (Barrow-VPU plan, The budgets
+as built). The outline is the one fixed at RTL freeze, and the pin order is that of
 the final layout, which the floorplan check holds to the table below.
 
 Placement
@@ -65,27 +64,27 @@ where every lane register is timed through its own tree.
      - SS
      - TT
      - FF
-   * - vclk, mean at the registers (sign-off, run 10e)
-     - 601.8
-     - 431.1
-     - 331.7
-   * - hclk, mean at the registers (sign-off, run 10e)
+   * - vclk, mean at the registers (sign-off, run 10f)
+     - 602.7
+     - 431.8
+     - 332.2
+   * - hclk, mean at the registers (sign-off, run 10f)
      - 168.1
      - 114.3
      - 84.6
-   * - vclk, west strip, mean (flat timing, run 10e)
+   * - vclk, west strip, mean (flat timing, run 10f)
      - 595.2
      -
      - 318.2
-   * - vclk, north region, mean (flat timing, run 10e)
+   * - vclk, north region, mean (flat timing, run 10f)
      - 613.8
      -
      - 361.1
-   * - vclk, lane registers, mean (flat timing, run 10e)
+   * - vclk, lane registers, mean (flat timing, run 10f)
      - 611.2 to 650.7
      -
      - 350.5 to 380.7
-   * - hclk, registers, earliest to latest (flat timing, run 10e)
+   * - hclk, registers, earliest to latest (flat timing, run 10f)
      - 146.8 to 188.7
      -
      - 72.8 to 99.3
@@ -93,12 +92,12 @@ where every lane register is timed through its own tree.
 The chip's tree must clock the core's registers that face the block at the block's vclk pin arrival
 plus the latency of the table, at each corner. We ask it to hold them within 5% of the period of that
 arrival (50.9 ps for vclk, 203.5 ps for hclk), which is the specification's bound for the block's own
-port registers. In run 10e those are within 46.2 ps (SS), 49.1 ps (TT) and 49.1 ps (FF) of the mean.
-Note that the latency falls from 602 ps at SS to 332 ps at FF, so a core tree balanced at SS alone will be skewed at FF. Any
+port registers. In run 10f those are within 45.6 ps (SS), 50.5 ps (TT) and 50.1 ps (FF) of the mean.
+Note that the latency falls from 603 ps at SS to 332 ps at FF, so a core tree balanced at SS alone will be skewed at FF. Any
 skew beyond the bound comes out of the port budgets in full, at setup in one direction and at hold in
 the other.
 
-In flat timing of run 10e the region means lie within 56 ps of each other at SS (595.2 ps in the west
+In flat timing of run 10f the region means lie within 56 ps of each other at SS (595.2 ps in the west
 strip to 650.7 ps in lane 5) and 63 ps at FF (318.2 to 380.7 ps). The lanes of rows 2 and 3 are clocked
 later than those of rows 0 and 1, because the spine trunk reaches them later. Every port register is in
 the strip or the north region.
@@ -224,7 +223,7 @@ starts 2.28 um and the first VDD strap 7.68 um from the west edge (M9) and from 
 The chip's grid connects to the M9 straps from above.
 
 The static IR drop of each rail is shared as 1.5% at the top and 1.0% inside each lane, which leaves the
-chip grid the rest of the 2.5% rail budget. Top run 10e reached 0.32% (2.25 mV) at the top and the lane's
+chip grid the rest of the 2.5% rail budget. Top run 10f reached 0.32% (2.25 mV) at the top and the lane's
 sign-off run 0.32% (2.26 mV, lane v8), both on the workload and on the estimated power below.
 
 Estimates
@@ -244,7 +243,7 @@ move when the real SRAM views replace the models.
      - Run
    * - Block power on the workload
      - 57.6 mW
-     - top sign-off, run 10e
+     - top sign-off, run 10f
    * - of which the eight lanes
      - 49.7 mW
      - the lane's sign-off run (lane v8)
@@ -253,7 +252,7 @@ move when the real SRAM views replace the models.
      - lane sign-off v8
    * - Static IR drop, top and lane
      - 0.32% and 0.32%
-     - top sign-off run 10e, lane sign-off v8
+     - top sign-off run 10f, lane sign-off v8
    * - SRAM read and write timing
      - typical view, 10% derate
      - every run

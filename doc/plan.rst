@@ -576,9 +576,8 @@ above.
 The budgets as built
 ~~~~~~~~~~~~~~~~~~~~
 
-Flat timing of the signed-off layouts (top run 10e with lane v8, make flat-timing at 3050ad7) meets
-setup and hold in both modes at SS and FF, and the lane budget table is over in 9 rows at SS and 1 at
-FF in each mode. The shift rows are the func rows, since a use does not depend on the period. Each over
+Flat timing of top run 10e with lane v8 (make flat-timing at 3050ad7) met setup and hold in both
+modes at SS and FF, but the lane budget table was over in 9 rows at SS and 1 at FF in each mode. The shift rows are the func rows, since a use does not depend on the period. Each over
 row, with what the lane as built leaves on the same ports (lane v8's own sign-off at SS, where every
 path from or to those ports is timed against the present budget):
 
@@ -659,8 +658,11 @@ extraction, through the budget views, and routes only the nets that it changes.
        only receiver lies along the strip more than 10 um from the pin's height, a BUFx4f goes in at the
        channel's mouth. Otherwise the receiver at the mouth becomes a BUFx4f.
 
-The broadcast registers keep their clock, and nothing in the tree stage changes, so the port window
-is not touched.
+The broadcast registers keep their clock, and nothing in the tree stage changes. In top run 10f, the
+first built with the stage, flat timing of the final layouts holds every row at SS and FF in both
+modes: ctl_ at 596.0 ps at worst (lane 1, ctl_vs1[0]), tw_ at 597.0 ps, xbo_data at 684.7 ps (lane 7)
+and xbi_data at 311.0 ps, st_data slew at 80.1 against 84.7 ps (SS) and 36.1 against 37.7 ps (FF), with
+sign-off's port skew at 45.6, 50.5 and 50.1 ps (SS, TT, FF).
 Run 10e's sign-off shows the room for the crossbar move at SS. The paths out of the crossbar's sample
 flops have 634 ps or more in every group but lane 1's (277.3 ps), and the xbo_data early side keeps
 66.8 to 99.1 ps at FF before the move (a 35 ps step at SS is about 19 ps at FF). The crossbar's
