@@ -662,3 +662,14 @@ inside 600 ps) and setup at SS (+5.6 ps, ctl_imm_q[2] into the permutation selec
 broadcast pins that hang on their registers directly have no fix in the stage, and tw_wdata[55] is one
 of them (596.9 ps in run 10e, unchanged). The crossbar move costs the crossbar's output stage 33.5 ps
 of xbi_data use, well inside its 600 ps.
+
+The closing run and Release 1.2. ``make signoff`` in the same checkout (started at 4e9b4b0; the checkout
+moved to ad74c02, documents only, while its last scripts ran) gave SIGNOFF PASS vpu_lane (28 passed,
+record 16 of 16) and SIGNOFF PASS barrow_vpu (30 passed, record 18 of 18, the recorded figures to the
+last digit), then XPROP PASS, LATENCY PASS, SCAN PASS (2 and 21 chains), flat timing PASS in all four
+modes and corners with no budget row over, PASS correlation and both floorplan checks. Beside it,
+``signoff run signoff/vpu_lane.toml -j 6 --release --out build/signoff/vpu_lane_release`` gave SIGNOFF
+PASS vpu_lane, 28 passed, record 16 of 16, and, once the lane's sign-off of ``make signoff`` had ended,
+``signoff run signoff/barrow_vpu.toml -j 6 --release --out build/signoff/barrow_vpu_release`` gave
+SIGNOFF PASS barrow_vpu, 30 passed, record 18 of 18. ``make handoff`` at ad74c02 built 74 files with
+MANIFEST.csv. These are the layouts of Release 1.2.

@@ -27,8 +27,8 @@ both final netlists meets setup and hold in func and shift at SS and FF, and no 
 over in timing, slew or load (ctl_ 596.0 against 600 ps at worst, xbo_data 684.7 against 700 ps,
 st_data slew 80.1 against 84.7 ps). The top timed through the lane's view and flat timing agree on the
 worst lane ports within 2% of the period in all eight checks. Run 10f added a lane-budget stage on
-the routed top (Barrow-VPU plan, The budgets as built). Release 1.2 is being made from these layouts
-(Release 1.2, below); Release 1.1 (run 10e) passed both sign-offs but was over budget in flat timing.
+the routed top (Barrow-VPU plan, The budgets as built). These layouts are Release 1.2 (below), and
+`make signoff` and `signoff run --release` pass on them at both levels.
 
 ## Targets and results
 
@@ -108,31 +108,37 @@ Open, each with its best figure and cause:
 
 ## Release 1.2
 
-Release 1.2 is to go out with the layouts of lane v8 and top run 10f. Its closing run (`make signoff`
-in the clean checkout at the release commit) and the `signoff run --release` runs of both levels have
-not been made yet, so until this section says otherwise Release 1.1 below is the current release.
-
-## Release 1.1
-
-Release 1.1 goes out with the layouts of lane v8 and top run 10e, built by `make` from the committed
-files in a clean checkout. It supersedes Release 1.0 (lane v7 and top run 8, 1c9dddc), whose layouts
-passed sign-off but could not be rebuilt from their commit (the lane synthesis of that time did not
-repeat, fixed in 5a370bf). Release 1.1 is the commit that holds this README; its RTL, flow,
-constraints and sign-off files are those of 3050ad7, and the commits after it change only documents
-and run records. The release runs were made in the clean checkout: the lane's at d270f4f and the top's
-at 3050ad7 (the recorded top sign-off at d270f4f), which differ only in the top's record.
+Release 1.2 goes out with the layouts of lane v8 and top run 10f, built by `make` from the committed
+files in a clean checkout. It supersedes Release 1.1 (top run 10e, 93be497), which passed both
+sign-offs but left nine lane budget rows over in flat timing. Release 1.2 is the commit that holds this
+README; its RTL, flow, constraints and sign-off files are those of e450023, and the commits after it
+change only documents and run records. All release runs were made in the clean checkout on the same
+layouts: the recorded top sign-off at e450023, then the closing `make signoff` (lane sign-off, top
+sign-off, four-state, latency and scan simulations, flat timing and correlation, both floorplan
+checks) and both `signoff run --release` runs, started at 4e9b4b0 (the checkout moved to ad74c02, a
+change of documents only, while the last scripts of `make signoff` ran), and `make handoff` at ad74c02.
 
 | Level | Release run | Verdict | Figures against runs/signoff.csv |
 |---|---|---|---|
 | vpu_lane | build/signoff/vpu_lane_release | SIGNOFF PASS vpu_lane, 28 passed | record PASS (16 figures within 2%) |
 | barrow_vpu | build/signoff/barrow_vpu_release | SIGNOFF PASS barrow_vpu, 30 passed | record PASS (18 figures within 2%) |
 
-Flat timing of the release databases meets setup and hold at SS and FF in both modes, and its lane
-budget table is over in 9, 1, 9 and 1 rows (Open, above); the correlation report differs in one check.
-`signoff/pending` is empty. `make handoff` in the same checkout builds the hand-off folder
-(74 files with MANIFEST.csv; doc/integration.rst gives what an integrator needs); it was run at
-3050ad7 and again at 458456f, for the integration notes with run 10e's figures. The
-figures of the table above are those of the release runs.
+`make signoff` gave SIGNOFF PASS vpu_lane (28 passed) and SIGNOFF PASS barrow_vpu (30 passed, record 18
+of 18), with the figures of the table above to the last digit (setup +5.592 ps, hold +6.403 ps, port
+skew 50.53 ps, power 57.588 mW), and its scripts passed: XPROP PASS, LATENCY PASS, SCAN PASS on the
+lane's 2 chains and the block's 21, flat timing PASS at func and shift, SS and FF, with no lane budget
+row over, PASS correlation, and both floorplan checks. `signoff/pending` is empty. `make handoff`
+builds the hand-off folder (74 files with MANIFEST.csv; doc/integration.rst gives what an integrator
+needs) from these layouts.
+
+## Release 1.1
+
+Release 1.1 went out with the layouts of lane v8 and top run 10e (commit 93be497; RTL, flow,
+constraints and sign-off files of 3050ad7). Both levels passed sign-off and `signoff run --release`,
+and flat timing met setup and hold, but its lane budget table was over in 9, 1, 9 and 1 rows (ctl_ into
+the row-0 lanes, xbo_data out of four lanes, two st_data slews) and its correlation report differed in
+one check. It superseded Release 1.0 (lane v7 and top run 8, 1c9dddc), whose layouts could not be
+rebuilt from their commit.
 
 ## Using the repository
 
@@ -143,7 +149,7 @@ platform at `$FLOW_HOME/platforms/asap7`.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command (about 20 minutes, its steps side by side): model self-test and case check, lint in Yosys and Verilator, the checks of the budget-view and correlation scripts on made-up inputs, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the lane flow through placement with its floorplan check and the gate on unconstrained endpoints, unmatched constraints, macros and supplies, the top placed on the placed lane's abstract with its floorplan check, and `signoff run --early` on both placed databases |
-| `make` | Every result from the committed files: both levels through GDS and the lane's abstract and budget views, the top (repaired against the budget views) with two ECO rounds, the useful-skew stage, two closing rounds, the launching-flop ECO, the measured-view closing stage and the last-fix list (`TOP_ECO=7`) |
+| `make` | Every result from the committed files: both levels through GDS and the lane's abstract and budget views, the top (repaired against the budget views) with two ECO rounds, the useful-skew stage, two closing rounds, the launching-flop ECO, the lane-budget stage, the measured-view closing stage and the last-fix list (`TOP_ECO=7`) |
 | `make handoff` | The hand-off views of both levels in build/handoff: GDS, LEF, Liberty at SS, TT and FF (one corner a session), netlist, SPEF and SDC |
 | `make tests` | The project's own checks on the RTL and stand-in netlists: scan shift, four-state reset, latency, and the SBY proofs of the surviving mutants and of the crossing's reset order (`make mutant-proofs`, about 19 minutes) |
 | `make flat-timing` | Flat timing of both final netlists with extracted parasitics, SS and FF, func and shift |

@@ -113,3 +113,6 @@ beside this file.
 | top run 10f (clean checkout, make top-gds from run 10e's launching-flop database) | e450023 | barrow_vpu | lane-budget stage, measured-view stage, last fixes (empty list), final, GDS; signoff --record: SIGNOFF PASS barrow_vpu, 29 passed; port skew 45.6, 50.5, 50.1 ps | +5.6 | 0 | +6.4 (FF) | 0 | 0 | 8,112.5 | top_trials_10.rst, top_signoff_10f_excerpt.txt |
 | flat timing 10f | e450023, lane sign-off v8 | both | final netlists: setup and hold met in func and shift at SS and FF; no lane budget row over; correlation 8 of 8 agree | +5.6 | 0 | +4.7 (FF) | | | | flat_timing_10f_excerpt.txt, flat_correlation_10f_excerpt.txt |
 | checks of run 10f (clean checkout) | e450023 | both | scan simulation (lane 2 chains, block 21 chains), four-state and latency benches, both floorplan checks PASS | | | | | | | top_trials_10.rst |
+| make signoff of run 10f and lane v8 (clean checkout, the closing run) | 4e9b4b0 (ad74c02 for its last scripts, documents only) | both | SIGNOFF PASS vpu_lane (28 passed, record 16 of 16) and SIGNOFF PASS barrow_vpu (30 passed, record 18 of 18); four-state, latency and scan simulations, flat timing (no budget row over), correlation and both floorplan checks PASS | +5.6 | 0 | +6.4 (FF) | 0 | 0 | 8,112.5 | top_trials_10.rst |
+| lane v8 and top run 10f --release (clean checkout) | 4e9b4b0 | both | SIGNOFF PASS vpu_lane, 28 passed, record 16 of 16; SIGNOFF PASS barrow_vpu, 30 passed, record 18 of 18 (Release 1.2) | +5.6 | 0 | +6.4 (FF) | 0 | 0 | 8,112.5 | top_trials_10.rst |
+| hand-off of Release 1.2 (clean checkout) | ad74c02, run 10f and lane v8 | both | make handoff: 74 files with MANIFEST.csv, every file from checkout ad74c02 | | | | | | | top_trials_10.rst |
