@@ -73,7 +73,7 @@ the scan simulation (the lane's 2 chains alone, the block's 21), both floorplan 
 and latency benches and the correlation report pass. All seven mutant survivors in
 doc/verification.rst are settled by proofs (make mutant-proofs); the top's four survivors of run 10f
 are the same four. CI (`.ci/run`, which runs `make ci`) passed from a fresh clone with an empty HOME
-in 19 minutes at 0da5a1e (a local run), and on every landing since.
+in 17 minutes at ad74c02 (a local run), and on every landing before.
 
 Changes since run 10e, with the run that shows each (runs/top_trials_10.rst, Run 10f):
 
