@@ -50,6 +50,9 @@ ECO_SETTINGS = $(TOP_BASE_SETTINGS) --set START=$(ECO_START) --set SET_RC=$(ASAP
   --set 'SLOW_LIB_FILES=$(TOP_MEASURED_SLOW_LIBS)' --set 'FAST_LIB_FILES=$(TOP_MEASURED_FAST_LIBS)' \
   --set 'TYPICAL_LIB_FILES=$(TOP_MEASURED_TYPICAL_LIBS)' --set REPORT_DIR=$(ECO_DIR)/reports
 
+# Detailed routing runs on eight threads (its result depends on the count, so it is fixed here)
+ECO_ROUTE_THREADS = 8
+
 # Setup margin of the repair before routing, for the wire of the new nets that it cannot see yet
 ECO_APPLY_SETUP_MARGIN ?= 20
 
@@ -68,7 +71,8 @@ eco-route: eco-apply
 	$(ECO_STAGE) --name eco_route --output $(ECO_DIR)/5_2_route.odb --output $(ECO_DIR)/5_2_route.spef \
 	  --log $(ECO_DIR)/logs/5_2_route.log \
 	  --inputs flow/eco/route.tcl $(ECO_COMMON) $(ECO_LIBS) $(ECO_DIR)/5_1_apply.odb \
-	  $(ECO_SETTINGS) --set STAGE=route --set REFERENCE=$(ECO_START) --set INPUT=$(ECO_DIR)/5_1_apply.odb \
+	  $(ECO_SETTINGS) --set THREADS=$(ECO_ROUTE_THREADS) --set STAGE=route --set REFERENCE=$(ECO_START) \
+	  --set INPUT=$(ECO_DIR)/5_1_apply.odb \
 	  --set OUTPUT=$(ECO_DIR)/5_2_route.odb --set OUTPUT_SPEF=$(ECO_DIR)/5_2_route.spef \
 	  -- $(ECO_OPENROAD) flow/eco/route.tcl
 
@@ -98,7 +102,8 @@ eco-reroute: eco-repair-shift
 	$(ECO_STAGE) --name eco_reroute --output $(ECO_DIR)/5_5_reroute.odb --output $(ECO_DIR)/5_5_reroute.spef \
 	  --log $(ECO_DIR)/logs/5_5_reroute.log \
 	  --inputs flow/eco/route.tcl $(ECO_COMMON) $(ECO_LIBS) $(ECO_DIR)/5_4_repair_shift.odb $(ECO_DIR)/5_2_route.odb \
-	  $(ECO_SETTINGS) --set STAGE=reroute --set REFERENCE=$(ECO_DIR)/5_2_route.odb --set INPUT=$(ECO_DIR)/5_4_repair_shift.odb \
+	  $(ECO_SETTINGS) --set THREADS=$(ECO_ROUTE_THREADS) --set STAGE=reroute --set REFERENCE=$(ECO_DIR)/5_2_route.odb \
+	  --set INPUT=$(ECO_DIR)/5_4_repair_shift.odb \
 	  --set OUTPUT=$(ECO_DIR)/5_5_reroute.odb --set OUTPUT_SPEF=$(ECO_DIR)/5_5_reroute.spef \
 	  -- $(ECO_OPENROAD) flow/eco/route.tcl
 

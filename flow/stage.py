@@ -64,6 +64,11 @@ def main():
                 print(f"stage {args.name}: up to date")
                 return 0
 
+    # STAGE_DRY_RUN=1 only says which stages would run (make -n cannot, since every stage is phony).
+    if os.environ.get("STAGE_DRY_RUN") == "1":
+        print(f"stage {args.name}: would run")
+        return 0
+
     for path in args.output + [args.log]:
         os.makedirs(os.path.dirname(os.path.abspath(path)), exist_ok=True)
     # A stale stamp must never survive a failed run.

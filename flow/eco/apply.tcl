@@ -14,7 +14,16 @@ eco_record_start $block
 
 # The incremental global route starts before any edit, so that it gives every net that an edit touches
 # its guides. The route stage then only routes in detail.
+# A global route of every net comes first. The global router does not read the wires already in the
+# database, so an incremental route in a fresh session sees an empty die: the trials' guides for the
+# patch's nets then ran through the full tracks of the strip above the lane rows, and detailed routing
+# stopped at about 1,960 violations there (runs/eco1_trials.rst). With every net's demand loaded, the
+# patch's guides go round that strip's full gcells as the original routes did. The guides of untouched
+# nets are rewritten too, but their wires stay and the detailed router keeps them. It runs without
+# pin_access, because with the router's access points loaded the incremental route's update of the new
+# cells crashed in the pin access code (signal 11 in FlexPA::genPatterns).
 set_global_routing_layer_adjustment [setting SIGNAL_LAYERS] [setting ROUTING_ADJUSTMENT 0.25]
+global_route -allow_congestion -congestion_iterations 100 -congestion_report_file [report_file apply_full_congestion.rpt]
 global_route -start_incremental
 set prefix [setting ECO_PREFIX eco1]
 set log [open [report_file apply_changes.txt] w]
@@ -573,6 +582,7 @@ set slew_limit [setting CLOCK_LEAF_SLEW 60]
 set min_sinks [setting CLOCK_LEAF_MIN_SINKS 4]
 set max_sinks [setting CLOCK_LEAF_MAX_SINKS 24]
 set max_new [setting CLOCK_LEAF_MAX_NEW 2]
+set max_new_share [setting CLOCK_LEAF_MAX_NEW_SHARE 0.25]
 # A new flop 33 um from its leaf's nearest register came out 12 ps later than the leaf at FF.
 set stub_delay [setting CLOCK_LEAF_STUB_DELAY 0.4]
 set leaves [dict create]
@@ -634,7 +644,10 @@ foreach entry $clock_pins {
     dict for {name leaf} $leaves {
         lassign $leaf leaf_clock net points worst slew count
         if {$leaf_clock ne $clock} continue
-        if {[dict exists $added_to $name] && [dict get $added_to $name] >= $max_new} continue
+        # a leaf takes two new pins, or a quarter of its registers if that is more: four flop clock
+        # pins on a leaf of 17 add about 2 fF to its 17 and move its arrival by well under a picosecond
+        set allowed [expr {max($max_new, int($count * $max_new_share))}]
+        if {[dict exists $added_to $name] && [dict get $added_to $name] >= $allowed} continue
         set near 1e30
         foreach point $points {
             lassign $point px py
