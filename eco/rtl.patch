@@ -36,16 +36,21 @@
  
    // Reads of either half and upper-half writes reach the lanes, lower-half writes stop at the holding register
    assign host_twiddle_read = host_is_twiddle & ~host_write_q;
-@@ -472,6 +474,33 @@
+@@ -472,6 +474,36 @@
      end
    end
  
 +  // Illegal-op record
-+  logic       illegal_transfer;
++  // The ops port's inputs arrive late in the cycle, so illegal_transfer and the saturating step are
++  // kept as nets. Synthesis then builds each count bit as a select between its step and its value,
++  // with the transfer last, instead of folding the transfer into the step's carry chain.
++  (* keep *) logic       illegal_transfer;
++  (* keep *) logic [7:0] illegal_count_step;
 +  logic [3:0] illegal_opcode_q;
 +  logic [7:0] illegal_count_q;
 +
 +  assign illegal_transfer = op_transfer & op_is_illegal;
++  assign illegal_count_step = (illegal_count_q == 8'hff) ? 8'hff : illegal_count_q + 8'd1;
 +
 +  // A clear at the edge of an illegal op makes that op the first one after the clear
 +  always_ff @(posedge vclk) begin
@@ -61,16 +66,14 @@
 +      if (!illegal_op_q) begin
 +        illegal_opcode_q <= opcode;
 +      end
-+      if (illegal_count_q != 8'hff) begin
-+        illegal_count_q <= illegal_count_q + 8'd1;
-+      end
++      illegal_count_q <= illegal_count_step;
 +    end
 +  end
 +
    // Twiddle bank access
    logic [7:0]                 tw_wr_en_q;
    logic [7:0]                 tw_rd_en_q;
-@@ -539,6 +568,9 @@
+@@ -539,6 +571,9 @@
      else if (host_is_swap) begin
        local_rdata = {31'd0, swap_armed_q};
      end

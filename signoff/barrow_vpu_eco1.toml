@@ -12,15 +12,15 @@ top_dir = "build/barrow_vpu_eco1"
 start = "build/barrow_vpu/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["_64376_", "_64418_", "_65082_", "_56720_", "_56282_", "_56241_", "_56199_", "_56157_", "_56115_",
-          "_56073_", "_56675_", "_56632_", "_56589_", "_56376_", "_34722_", "_56674_", "_56660_", "_56673_",
-          "_56650_", "_56656_", "_56648_", "_56649_", "_56654_", "_56655_",
+          "_56073_", "_56675_", "_56632_", "_56589_", "_56376_", "_56327_", "_34722_", "_56674_",
           "u_dispatch.illegal_count_q*", "u_dispatch.illegal_opcode_q*"]
-reason = "the 24 gates drove only logic that the new read path and decoder replace, and the ECO removes them; the twelve ILLEGAL_INFO flops are new scan flops on existing leaves of the vclk tree"
+reason = "the 17 gates drove only logic that the new read path and decoder replace, and the ECO removes them; the twelve ILLEGAL_INFO flops are new scan flops on existing leaves of the vclk tree"
 
 # Goals, estimated before the routed ECO run. The first estimate (150 cells added, 300 nets rerouted)
-# was made before the patch existed. The patch has 146 cells, and the apply stage adds 36 hold buffers
-# on the new flops' port paths and touches 343 nets, so we allow 50 cells for repair after routing and
-# twice the touched nets for the neighbours that the detailed router rips up.
+# was made before the patch existed. When these bounds were set, the patch had 146 cells, the apply stage
+# added 36 hold buffers on the new flops' port paths and touched 343 nets, so we allowed 50 cells for
+# repair after routing and twice the touched nets for the neighbours that the detailed router rips up.
+# The patch that puts the late ops inputs last has 163 cells, and the bounds were kept.
 [[goal]]
 figure = "cells_added"
 max = 230

@@ -14,16 +14,7 @@ eco_record_start $block
 
 # The incremental global route starts before any edit, so that it gives every net that an edit touches
 # its guides. The route stage then only routes in detail.
-# A global route of every net comes first. The global router does not read the wires already in the
-# database, so an incremental route in a fresh session sees an empty die: the trials' guides for the
-# patch's nets then ran through the full tracks of the strip above the lane rows, and detailed routing
-# stopped at about 1,960 violations there (runs/eco1_trials.rst). With every net's demand loaded, the
-# patch's guides go round that strip's full gcells as the original routes did. The guides of untouched
-# nets are rewritten too, but their wires stay and the detailed router keeps them. It runs without
-# pin_access, because with the router's access points loaded the incremental route's update of the new
-# cells crashed in the pin access code (signal 11 in FlexPA::genPatterns).
 set_global_routing_layer_adjustment [setting SIGNAL_LAYERS] [setting ROUTING_ADJUSTMENT 0.25]
-global_route -allow_congestion -congestion_iterations 100 -congestion_report_file [report_file apply_full_congestion.rpt]
 global_route -start_incremental
 set prefix [setting ECO_PREFIX eco1]
 set log [open [report_file apply_changes.txt] w]
@@ -644,8 +635,7 @@ foreach entry $clock_pins {
     dict for {name leaf} $leaves {
         lassign $leaf leaf_clock net points worst slew count
         if {$leaf_clock ne $clock} continue
-        # a leaf takes two new pins, or a quarter of its registers if that is more: four flop clock
-        # pins on a leaf of 17 add about 2 fF to its 17 and move its arrival by well under a picosecond
+        # two new pins on a leaf, or a quarter of its registers where that is more
         set allowed [expr {max($max_new, int($count * $max_new_share))}]
         if {[dict exists $added_to $name] && [dict get $added_to $name] >= $allowed} continue
         set near 1e30
