@@ -215,6 +215,15 @@ gets ERROR, so one goes at edge e+1 at the earliest and reaches the SRAM at e+3,
 last TW op that reads the old serving bank. Its control lets lane accesses through an error, and an
 access then reaches the new serving bank one edge before a TW op reads it.
 
+The butterfly's saturation compare with bit 3 of its input inverted (seed 3, number 23) is
+equivalent, because rounded > 32767 holds exactly when rounded >= 32768, which depends only on bits
+15 and up. ``tests/formal/butterfly_saturation.sby`` proves this on vpu_butterfly itself. For it,
+``make eco-mutant-proofs`` has ``tests/formal/variant.py`` write a copy of the module under the name
+vpu_butterfly_variant, with bit 3 inverted at the compare in all eight calls and for every shift,
+which covers the draw's mutant in one call of u_lane6. Both modules get the same inputs, and their
+outputs must agree once three edges have passed, because the two pipelines start from different free
+values. The control copy inverts bit 15 instead, which saturates every small value.
+
 .. list-table::
    :header-rows: 1
    :widths: 36 22 12 15 15
@@ -245,8 +254,53 @@ access then reaches the new serving bank one edge before a TW op reads it.
      - Pass
      - Fail at step 4
      - Step 4
+   * - saturation compare with bit 3 inverted, u_lane6.u_butterfly (seed 3, 23)
+     - butterfly saturation, k-induction, depth 6, yices
+     - Pass
+     - Fail at step 3
+     - None
 
-The other three survivors are open.
+With the new proof added, we ran the whole target on patched copies twice, before and after the
+ECO's RTL patch changed to keep the illegal-count nets. Both runs gave the results of the table, the
+butterfly proof passed in 4 s and its control failed in 1 s, and the target took 12 to 15 minutes on
+one core.
+
+The twiddle multiplier carry with bit 2 of one a & c term inverted (seed 3, number 15) is not
+equivalent, and a directed case in the testbench now catches it. The mutated term lies in the first
+carry of Booth level 2 in product_rr of lane 1's second sample (twiddle bits 47:32). It pairs the sum
+of Booth rows 0 to 2 with the sum of rows 3 to 5, whose low six bits are always 0, so the mutant sets
+bit 3 of that carry word for every operand. The product grows by 8 unless bit 2 of the first sum and
+bit 2 of the first carry are both set, and rounding by 15 bits shows this only when the real part
+lies within 8 below 2^14 modulo 2^15.
+
+The twswap test of the ECO's testbench now ends with a TWMUL of the sample (1, 1) by the twiddle
+(16376, 0) in both samples of every lane, which must store (0, 0) everywhere. For this twiddle Booth
+row 0 is 0, row 1 is -2 times the sample and row 2 is a negated zero, so bit 2 of the first sum is 1
+and bit 2 of the first carry is 0. The mutant turns the real part 16376 into 16384, which rounds to
+1. The imaginary-by-real product has the same operands, so the same fault there would show in the
+imaginary part. The case writes the row by broadcast into the loading bank and swaps it in, and the
+expected value comes from the testbench's own twiddle arithmetic.
+
+We checked the case with Verilator, with the options that sign-off uses for the bench, on the
+patched RTL and on a copy with the mutant written in by hand. The copy selects the mutated term at run time by lane and
+sample, and leaves the design unchanged without that selection. After the ECO's RTL patch changed,
+we ran all ten tests on the patched copy and twswap with both lane 1 mutants again, with the same
+results. Icarus cannot build this testbench, because it does not support unpacked structs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - RTL
+     - Bench result
+   * - Patched copy
+     - All ten tests pass. twswap takes 0.6 s, and the new case 8 ops (edges 6943 to 6961).
+   * - Mutant in lane 1, second sample (the draw's)
+     - twswap fails at the new case, which stores 00000001 at word 4099 (lane 1, second sample,
+       real part) where 0 is expected. The other nine tests and the twswap case before it pass,
+       as in the draw.
+   * - Mutant in the first sample of lanes 0, 1 and 7, and the second of lane 5
+     - twswap fails at the new case in every run, at the word of the mutated sample.
 
 Busy stuck at 0 in the crossing's abandoned path (seed 2, number 3) lets the response to a request
 that an hclk reset gave up raise ack. This matters only if the response comes after the hclk side
@@ -255,18 +309,26 @@ has left its reset, where a new request would take it. An access keeps the cross
 cycles, so at the specification's clocks the extra ack should fall inside the reset, where the hclk
 side ignores it. A two-clock model with the mutant's ack beside the design's fails with hclk resets
 of 2 cycles, as it should, and holds for 135 vclk cycles of bounded check, but abc pdr did not prove
-it in 50 minutes. An inductive invariant like the one of the reset order proof would settle it.
+it in 50 minutes. This survivor is still open.
 
-The butterfly's saturation compare with bit 3 of its input inverted (seed 3, number 23) is
-equivalent, because rounded > 32767 holds exactly when rounded >= 32768, which depends only on bits
-15 and up. A combinational equivalence check in SBY would settle it.
+We also tried a k-induction proof on the crossing alone. vpu_cdc runs beside a copy with the
+mutant, behind both reset synchronizers, and the two must give the same outputs. The model assumes
+vclk resets of at least 32 cycles, hclk resets of at least 8 cycles, 4 to 5 vclk edges between hclk
+edges, a dispatcher response within 12 vclk edges of the accept, and an AHB slave that holds its
+request until the crossing is done. The hold and the vclk reset length matter, because without
+either a request can outlive a vclk reset, be accepted after it and then be dropped by the abort
+while the hclk side runs (seen in an induction trace, not run as a bounded check). With about 60
+further assertions (both reset pipelines, edge counts across the clocks and the four-phase
+handshake) the base case passes to depth 24, but the induction still fails on unreachable handshake
+states around a vclk reset, and we stopped there. Bounded runs with abc bmc3 reached step 116 with 4
+vclk edges per hclk edge, and step 111 with 3, in 20 minutes each without a failure. The control
+with hclk resets of 2 cycles fails at step 117, so these bounds are too short to show much.
 
-The twiddle multiplier carry with bit 2 of one a & c term inverted (seed 3, number 15) adds 8 to a
-carry word of lane 1's real-by-real product for most operands, and rounding by 15 bits shows this
-only when qr mod 2^15 lies within 8 below 2^14. It is not equivalent. A TW case in lane 1 with such a
-product, for example the sample (1, 0) with the twiddle (16376, 0), would most likely catch it, and a
-comparison of the lane's twiddle multiplier with the mutant in SBY would find a sure case (with z3,
-because of the wide sums).
+The margin is smaller than the estimate above suggests. The vclk side can still accept a request up
+to two vclk edges after the hclk reset has dropped it, so by our count the extra ack can come about
+19 vclk edges after the synchronized hclk reset falls. At 4 vclk edges per hclk edge its synchronized
+copy is gone one hclk edge before the hclk side leaves its reset. At 3 it would still be in the
+synchronizer then and would hold back the next access by an hclk cycle. This count is not checked.
 
 Reset order at the crossing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,6 +1,6 @@
 diff -ruN a/tb/barrow_vpu_tb.sv b/tb/barrow_vpu_tb.sv
---- a/tb/barrow_vpu_tb.sv	2026-12-27 22:04:17.812169173 +0000
-+++ b/tb/barrow_vpu_tb.sv	2026-12-27 23:36:19.473931175 +0000
+--- a/tb/barrow_vpu_tb.sv	2026-12-28 05:50:11.463678920 +0000
++++ b/tb/barrow_vpu_tb.sv	2026-12-28 05:50:11.467810738 +0000
 @@ -199,10 +199,18 @@
    realtime vrst_n_rise_time = -1;
    longint watchdog_cycles = 400000;
@@ -495,7 +495,97 @@ diff -ruN a/tb/barrow_vpu_tb.sv b/tb/barrow_vpu_tb.sv
      for (int e = 0; e < 16; e++) begin
        check_read(pattern_offset(e, 1));
      end
-@@ -1976,6 +2215,10 @@
+@@ -1935,6 +2174,89 @@
+     set_random_traffic(0);
+     st_ready_pct = 85;
+     run_case("twswap");
++    twiddle_rounding_edge(37);
++  endtask
++
++  task automatic take_swap(string name);
++    program_ops.delete();
++    program_waits.delete();
++    program_loads.delete();
++    program_stores.delete();
++    program_expect.delete();
++    program_ops.push_back(make_op(OP_TWSWAP, 0, 0, 0, 0, 0, 0, 0, 0, 0));
++    program_waits.push_back("");
++    start_program();
++    finish_program(name, 0);
++    poll_status(32'h3, {30'b0, serve_bank_model, 1'b0}, name);
++  endtask
++
++  // TWMUL with both products 8 below the rounding half. The sample (1, 1) times the twiddle
++  // (16376, 0) rounds to (0, 0), and an error of +8 in the carry-save pair of the real-by-real or
++  // the imaginary-by-real product, which a carry bit 3 stuck at 1 in the Booth tree gives, rounds
++  // to 1. Every lane and both of its samples get the same operands.
++  task automatic twiddle_rounding_edge(int row);
++    logic [31:0] status;
++    logic [63:0] words[8];
++    request_t    source;
++    request_t    target;
++    vector_t     samples;
++    vector_t     expected;
++
++    // Twiddle row written to the loading bank and swapped in
++    read_status(status);
++    if (status[1:0] !== {serve_bank_model, swap_armed_model}) begin
++      fail($sformatf("STATUS %08h before the rounding-edge TWMUL, expected bank %0d and armed %0d", status,
++                     serve_bank_model, swap_armed_model));
++    end
++    if (swap_armed_model) begin
++      take_swap("TWSWAP of the armed swap");
++    end
++    expect_write(REG_BROADCAST + 16'(row * 8), 32'h0000_3ff8);
++    expect_write(REG_BROADCAST + 16'(row * 8 + 4), 32'h0000_3ff8);
++    expect_write(REG_SWAP, 32'h1);
++    take_swap("TWSWAP to the rounding-edge row");
++
++    // Samples in buffer 0, the result stored to buffer 1
++    source.base = 0;
++    source.stride = 1;
++    target.base = 4096;
++    target.stride = 1;
++    for (int i = 0; i < 16; i++) begin
++      samples[32 * i +: 32] = pack_sample(1, 1);
++      memory[address_of(source, i)] = samples[32 * i +: 32];
++      memory_expect[address_of(source, i)] = samples[32 * i +: 32];
++      memory_checked[address_of(source, i)] = 1;
++    end
++    for (int l = 0; l < 8; l++) begin
++      words[l] = twiddle_model[serve_bank_model][l][row];
++    end
++    expected = twiddle_op(samples, samples, words, 0, 0);
++    for (int i = 0; i < 16; i++) begin
++      memory_expect[address_of(target, i)] = expected[32 * i +: 32];
++      memory_checked[address_of(target, i)] = 1;
++    end
++
++    // Load, TWMUL, and the store five ops after the result is written
++    program_ops.delete();
++    program_waits.delete();
++    program_loads.delete();
++    program_stores.delete();
++    program_expect.delete();
++    program_ops.push_back(make_op(OP_NOP, 0, 0, 0, 0, 0, 1, 0, 0, 0));
++    program_ops.push_back(make_op(OP_TWMUL, 8, 8, 0, 0, row, 0, 0, 0, 0));
++    for (int i = 0; i < 5; i++) begin
++      program_ops.push_back(make_op(OP_NOP, 0, 0, 0, 0, 0, 0, 0, 0, 0));
++    end
++    program_ops.push_back(make_op(OP_NOP, 0, 0, 0, 0, 0, 0, 0, 1, 8));
++    foreach (program_ops[i]) begin
++      program_waits.push_back("");
++    end
++    program_loads.push_back(source);
++    program_stores.push_back(target);
++    program_expect.push_back(expected);
++    check_stores = 1;
++    start_program();
++    finish_program("TWMUL at the rounding edge", 1);
+   endtask
+ 
+   // Rows 0 and each power of two in every lane of the loading bank, all written before any is read
+@@ -1976,6 +2298,10 @@
      check_read(REG_SWAP);
      expect_write(REG_SWAP, 32'h0);
      check_read(REG_SWAP);
@@ -506,7 +596,7 @@ diff -ruN a/tb/barrow_vpu_tb.sv b/tb/barrow_vpu_tb.sv
  
      // Pattern table: reset contents, a half write, whole-entry writes
      for (int e = 0; e < 16; e++) begin
-@@ -2041,7 +2284,16 @@
+@@ -2041,7 +2367,16 @@
      expect_error(0, REG_ID, 3'd0, "byte");
      expect_error(1, REG_SWAP, 3'd0, "byte");
      expect_error(0, REG_STATUS, 3'd1, "halfword");
@@ -523,7 +613,7 @@ diff -ruN a/tb/barrow_vpu_tb.sv b/tb/barrow_vpu_tb.sv
      expect_error(1, REG_PATTERN + 16'h0080, 3'd2, "unmapped");
      expect_error(0, 16'h4000, 3'd2, "unmapped");
      expect_error(0, REG_BROADCAST + 16'h0800, 3'd2, "unmapped");
-@@ -2136,10 +2388,186 @@
+@@ -2136,10 +2471,186 @@
      set_random_traffic(0);
      run_generated("illegal opcodes", 200, 16, 0, 1);
      poll_status(32'h300, 32'h100, "illegal opcode");
@@ -711,8 +801,8 @@ diff -ruN a/tb/barrow_vpu_tb.sv b/tb/barrow_vpu_tb.sv
  
    // ------------------------------------------------------------------
 diff -ruN a/tb/vpu_tb_pkg.sv b/tb/vpu_tb_pkg.sv
---- a/tb/vpu_tb_pkg.sv	2026-12-27 22:04:17.812634216 +0000
-+++ b/tb/vpu_tb_pkg.sv	2026-12-27 22:09:12.911483245 +0000
+--- a/tb/vpu_tb_pkg.sv	2026-12-28 05:50:11.463943817 +0000
++++ b/tb/vpu_tb_pkg.sv	2026-12-28 05:50:11.467930903 +0000
 @@ -18,13 +18,14 @@
    localparam int OP_TWSWAP = 5;
  

@@ -141,8 +141,8 @@ eco-report: eco-final
 	grep -h '^eco: \(start\|eco\) ' $(ECO_DIR)/logs/report_*.log
 
 # Own checks on the ECO'd top
-# Each check writes into a folder of its own, so that Release 1.2's results in build/tests, build/flat and
-# build/handoff stay as they are.
+# Each check writes into a folder of its own, so that Release 1.2's results in build/tests and build/flat
+# stay as they are.
 ECO_CHECKS_DIR ?= build/eco1_checks
 ECO_LAYOUT = $(ECO_DIR)/6_final
 ECO_SIGNOFF_DIR = build/signoff/$(ECO_NAME)
@@ -172,8 +172,11 @@ $(ECO_SCAN_RELEASE): $(SCAN_FINAL_LANE) $(SCAN_FINAL_TOP) $(ECO_SCAN_SCRIPTS)
 	$(SCAN_SIM) --netlist $(SCAN_FINAL_LANE) $(SCAN_FINAL_TOP) --top barrow_vpu --chains $(SCAN_TOP_CHAINS) \
 	  --trace-only --write-lengths $@ --write-members $(ECO_SCAN_DIR)/release_members.txt --work $(ECO_SCAN_DIR)/release
 
+# With ECO_SCAN_ADDED empty, the counts come from the apply log's "scan: new flops by chain" line.
 eco-scan-sim: $(ECO_SCAN_RELEASE) $(ECO_DESIGN) flow/eco/scan_expected.py
-	python3 flow/eco/scan_expected.py --release $(ECO_SCAN_RELEASE) --added '$(ECO_SCAN_ADDED)' \
+	added='$(ECO_SCAN_ADDED)'; \
+	if [ -z "$$added" ]; then added=$$(sed -n 's/^apply: scan: new flops by chain //p' $(ECO_DIR)/logs/5_1_apply.log); fi; \
+	python3 flow/eco/scan_expected.py --release $(ECO_SCAN_RELEASE) --added "$$added" \
 	  --flops $(ECO_SCAN_FLOPS) --chains $(ECO_SCAN_VCLK_CHAINS) --lane-chains $(SCAN_LANE_CHAINS) \
 	  --top-output $(ECO_SCAN_DIR)/expected_barrow_vpu.txt --lane-output $(ECO_SCAN_DIR)/expected_vpu_lane.txt
 	$(SCAN_SIM) --netlist $(SCAN_FINAL_LANE) --top vpu_lane --chains $(SCAN_LANE_CHAINS) \
@@ -239,16 +242,20 @@ eco-drc-draws:
 eco-drc-seed-%:
 	signoff run signoff/barrow_vpu_eco1.toml --only drc --seed $* -j $(ECO_DRC_JOBS) --out $(ECO_DRC_OUT)$*
 
-# Hand-off of the ECO'd top with Release 1.2's lane views, into a folder of its own
-ECO_HANDOFF_DIR ?= build/handoff_eco1
+# Hand-off of Release 1.3: the ECO'd top with Release 1.2's lane views
+ECO_HANDOFF_DIR ?= build/handoff
 ECO_HANDOFF = HANDOFF_DIR=$(ECO_HANDOFF_DIR) HANDOFF_STAGES='lane-gds lane-abstract eco-gds eco-abstract' \
   HANDOFF_TOP_DB=$(ECO_LAYOUT).odb HANDOFF_TOP_GDS=$(ECO_LAYOUT).gds HANDOFF_TOP_ABSTRACT=$(ECO_DIR)/abstract \
   HANDOFF_TOP_SIGNOFF=$(ECO_SIGNOFF_DIR) HANDOFF_FLAT_DIR=$(ECO_FLAT_DIR) \
   HANDOFF_TOP_STAGE_final=stage:$(ECO_DIR):eco_final HANDOFF_TOP_STAGE_gds=stage:$(ECO_DIR):eco_gds \
   HANDOFF_TOP_STAGE_abstract=stage:$(ECO_DIR):eco_abstract_
 
+.PHONY: handoff
+
+handoff: handoff-eco1
+
 handoff-eco1:
-	$(MAKE) --no-print-directory handoff $(ECO_HANDOFF)
+	$(MAKE) --no-print-directory handoff-views $(ECO_HANDOFF)
 
 # The top's LEF from the ECO'd layout. top-abstract follows Release 1.2's final stage and keeps its log and
 # run record in Release 1.2's folder, so the ECO has a stage of its own.
@@ -295,7 +302,8 @@ eco-patch-check: eco-start-netlist
 
 # Mutant proofs on the patched copy (eco-mutant-proofs)
 # The proofs of the default draw's survivors, the reset order proof that the host read proof rests
-# on, and the swap hold proof of the draw with seed 2, each with its control and cover runs. The .sby
+# on, the swap hold proof of the draw with seed 2 and the butterfly saturation proof of the draw with
+# seed 3, each with its control run and, where it has one, its cover run. The .sby
 # files reach the RTL and their bad inputs by paths relative to tests/formal (../../rtl,
 # ../../build/tests/formal/variants and ../../build/formal_reset/variants). We copy them unchanged
 # into a tree of the repository's layout under ECO_FORMAL_DIR, whose rtl/ is the patched copy's, and
@@ -310,6 +318,8 @@ ECO_FORMAL_TOP_TASKS = vd0_enable vd0_enable_control vd0_enable_cover hclk_respo
   hclk_response_cover host_read host_read_control host_read_cover
 ECO_FORMAL_RESET_TASKS = reset_order reset_order_control reset_order_cover
 ECO_FORMAL_SWAP_TASKS = proof control cover
+ECO_FORMAL_BUTTERFLY_VARIANTS = butterfly_compare_bit3 butterfly_compare_bit15
+ECO_FORMAL_BUTTERFLY_TASKS = proof control
 
 .PHONY: eco-mutant-proofs
 
@@ -326,6 +336,10 @@ eco-mutant-proofs: $(ECO_DESIGN)
 	  python3 tests/formal/variant.py --root $(ECO_SRC) $$variant \
 	    $(ECO_FORMAL_TREE)/build/formal_reset/variants/$$variant.sv || exit 1; \
 	done
+	for variant in $(ECO_FORMAL_BUTTERFLY_VARIANTS); do \
+	  python3 tests/formal/variant.py --root $(ECO_SRC) --module vpu_butterfly_variant $$variant \
+	    $(ECO_FORMAL_TREE)/build/tests/formal/variants/$$variant.sv || exit 1; \
+	done
 	cd $(ECO_FORMAL_SBY) && for task in $(ECO_FORMAL_TOP_TASKS); do \
 	  sby -f --prefix $(abspath $(ECO_FORMAL_DIR))/top_survivors top_survivors.sby $$task || exit 1; \
 	done
@@ -334,4 +348,7 @@ eco-mutant-proofs: $(ECO_DESIGN)
 	done
 	cd $(ECO_FORMAL_SBY) && for task in $(ECO_FORMAL_SWAP_TASKS); do \
 	  sby -f --prefix $(abspath $(ECO_FORMAL_DIR))/swap_hold swap_hold.sby $$task || exit 1; \
+	done
+	cd $(ECO_FORMAL_SBY) && for task in $(ECO_FORMAL_BUTTERFLY_TASKS); do \
+	  sby -f --prefix $(abspath $(ECO_FORMAL_DIR))/butterfly_saturation butterfly_saturation.sby $$task || exit 1; \
 	done

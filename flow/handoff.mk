@@ -51,11 +51,15 @@ HANDOFF_TOP_STAGE_gds = stage:$(TOP_DIR):top_gds
 HANDOFF_LANE_STAGE_abstract = stage:$(LANE_DIR):abstract_
 HANDOFF_TOP_STAGE_abstract = stage:$(TOP_DIR):top_abstract_
 
-.PHONY: handoff top-abstract handoff-collect pin-order
+.PHONY: handoff-views handoff-release12 top-abstract handoff-collect pin-order
 
-# The views are collected by a second make, which sees the files that the stages wrote.
-handoff: $(HANDOFF_STAGES)
+# The views are collected by a second make, which sees the files that the stages wrote. make handoff
+# gives the current release's views (flow/eco.mk), and handoff-release12 Release 1.2's.
+handoff-views: $(HANDOFF_STAGES)
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-collect
+
+handoff-release12:
+	$(MAKE) --no-print-directory handoff-views HANDOFF_DIR=build/handoff_release12
 
 # Top abstract: the LEF only. The lane's view script measures every arc from the clock port against an
 # SDC without reference pins, which the top's port budgets have after the tree (OpenSTA cannot replace

@@ -3,6 +3,7 @@
 
 import argparse
 import pathlib
+import re
 import sys
 
 # name: (source, old text, new text)
@@ -64,6 +65,19 @@ VARIANTS = {
         "& ~host_error & (~host_lane_access | (swap_hold_q == 2'd0));\n",
         "& (~host_error | host_lane_access) & (host_lane_access | (swap_hold_q == 2'd0));\n",
     ),
+    # Survivor of ECO 1's draw with seed 3, bit 3 of the rounded value inverted in the saturation
+    # compare, here in every call and for every shift
+    "butterfly_compare_bit3": (
+        "rtl/vpu_butterfly.sv",
+        "    if (rounded > 19'sd32767) begin\n",
+        "    if ((rounded ^ 19'sd8) > 19'sd32767) begin\n",
+    ),
+    # Bad input: bit 15 inverted in the same compare, which saturates small values
+    "butterfly_compare_bit15": (
+        "rtl/vpu_butterfly.sv",
+        "    if (rounded > 19'sd32767) begin\n",
+        "    if ((rounded ^ 19'sd32768) > 19'sd32767) begin\n",
+    ),
 }
 
 
@@ -73,6 +87,7 @@ def main():
     parser.add_argument("output", type=pathlib.Path)
     parser.add_argument("--root", type=pathlib.Path, default=pathlib.Path("."),
                         help="folder that holds rtl/, by default the working folder")
+    parser.add_argument("--module", help="new name of the module, for a copy read beside the design's")
     args = parser.parse_args()
 
     name, old, new = VARIANTS[args.name]
@@ -83,6 +98,12 @@ def main():
     if text.count(old) != 1:
         sys.exit(f"variant {args.name}: the text to replace occurs {text.count(old)} times in {source}")
     text = text.replace(old, new)
+
+    if args.module:
+        declarations = re.findall(r"^module\s+\w+", text, flags=re.MULTILINE)
+        if len(declarations) != 1:
+            sys.exit(f"variant {args.name}: {source} declares {len(declarations)} modules, --module needs one")
+        text = re.sub(r"^module\s+\w+", f"module {args.module}", text, flags=re.MULTILINE)
 
     args.output.parent.mkdir(parents=True, exist_ok=True)
     args.output.write_text(f"// Written by tests/formal/variant.py {args.name} from {source}\n" + text)
