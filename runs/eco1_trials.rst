@@ -79,6 +79,117 @@ read -118.1 ps after repair, on host_resp_rdata_q[9], where the patch appends tw
 long read-back chain, so the patch should put the ILLEGAL_INFO term earlier in the read multiplexer.
 repair_timing -hold stopped with RSZ-3009, and the stage uses its own hold fixer instead.
 
+Runs on Release 1.2's final database
+------------------------------------
+
+The rebuild's own sign-off of Release 1.2 (build/signoff_r12, at c5bd650) first gave SIGNOFF FAIL
+barrow_vpu with 27 passed. DRC had one V1.S.2 marker at (154.76, 383.03), beside the same ICGx8DC gate
+of lane 7's output group that runs 6 to 10e had marked there. levels failed because this machine had
+no lane sign-off of its own yet, and record failed on power, which without the lane's run left out
+the lanes. The rebuild is therefore not identical to run 10f, although it comes from the same
+commits. We put the line back into flow/top/fixes.txt (b7984d5), ran the lane's sign-off with the
+release bars (SIGNOFF PASS vpu_lane, 28 passed), and the top's last-fix stage moved the clock net's
+V1 cut to (154.773, 383.175). Sign-off of the fixed database (build/signoff_r12b) then gave SIGNOFF
+PASS barrow_vpu with 30 passed and the record 18 of 18 within its bounds. That database is the ECO's
+start from here on.
+
+Four runs of the physical stages followed, each from the apply stage. Detailed routing of the patch
+converged in every one, in 19 to 21 minutes, with no DRT-1231.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 14 46
+
+   * - Run
+     - Patch and placement
+     - Cells added
+     - Func SS setup after routing (the flow's extraction)
+   * - A
+     - 146 cells; start before the last fix; mean of connections
+     - 182
+     - -125.5 ps on illegal_count_q[7]
+   * - B
+     - 163 cells (late ops inputs last); mean of connections
+     - 193
+     - -106.4 ps before repair and -89.4 ps after it, on host_resp_rdata_q[0]
+   * - C
+     - 163 cells; median of connections; isolation buffers where a new load sits over 20 um away
+     - 196
+     - -64.9 ps before repair and -62.7 ps after it, on the pattern table's clock gate enables
+   * - D
+     - 163 cells; median; isolation buffers on every new load of a net under 60 ps of slack (18)
+     - 209
+     - -65.4 ps before repair and -14.8 ps after it, on host_resp_rdata_q[12]
+
+Run A's detailed route went from 2,338 violations to none in five iterations. The session before had
+stopped its route on a test database at 1,956, and we first blamed the incremental global route, which
+skips every net that already has wires and so sees an empty die. A full global route ahead of it
+routed no net at all, and the apply stage gave a byte-identical database without it, so it was taken
+out again. The earlier failure stays unexplained, apart from its DRT-1231 retries.
+
+Run A failed setup on the new counter. Its path came from ops_data[46], whose input delay is 410 ps,
+through Release 1.2's hold buffers and AO21, and then through five new gates (INV, OR5, OR5, OR4,
+AOI211) at 1,647.5 ps against 1,522.0 ps required. ABC maps for depth as if every input arrived at
+once, so it folded the transfer into the saturation's carry chain. The RTL patch now keeps
+illegal_transfer and the saturating step as nets, and the patch computation refuses a resynthesis that
+moves any input further from a patched pin. In run B the counter and opcode flops had +49 to +134 ps
+before routing.
+
+Run B failed on the read path. host_resp_rdata_q[0] arrived at 1,663.5 ps against 1,574.0 ps, where
+the start had +36.6 ps. A new OR5 read the read multiplexer's AO221 net (_56677_) from 77 um away, so
+that gate carried 17.8 fF, and the two new last gates stood 20 um east of their flop, pulled by that
+input through the mean of their connections. Run C placed each new cell at the median of its
+connections, with a register pin that it drives counted three times, and put a buffer beside the driver
+where a new load was more than 20 um away and the driver had under 60 ps of slack (5 buffers).
+
+Run C moved the misses to paths that the ECO does not change. 52 endpoints were under 0 ps after
+repair: 28 clock gate enables of the pattern table, 17 bits of holding_q, 6 of host_resp_rdata_q and
+one west-port register. All of them pass through the host offset decode, whose AND4 _53542_ went from
+4 loads and 3.9 fF at the start to 16 loads and 12.6 fF, and from 65.1 ps to 116.6 ps. The worst clock
+gate enable had +28.7 ps at the start and -62.7 ps in run C. The new loads were all within 20 um. Run D gives every new load of a net with under 60 ps of slack at the start a
+buffer beside its driver (BUFx4 for more than three loads), so that the start's paths see their old
+load plus one pin.
+
+Run C's layout went through the remaining stages and a sign-off run (build/signoff/eco1_run_a),
+which we stopped once run D's layout was there. Up to then it passed lock, size, design, structure,
+frozen, lvs, equiv, crossings, coverage, corners, power, exceptions, sdc and ir, and failed slack
+with 52 of 15,408 endpoints under 0 ps.
+
+Run D is the ECO's result. Before repair its misses were the new opcode and count flops behind the ops
+port (-65.4 ps), which sizing mended, and TNS had gone from -1,454.9 ps in run C to -376.0 ps. After the
+repair stages, the reroute and fill, the final stage reads these figures on its own extraction,
+against the start as sign-off saw it (build/signoff_r12b).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Start (sign-off of Release 1.2's rebuild)
+     - Run D (final stage, the flow's extraction)
+   * - Setup, func SS
+     - +2.9 ps
+     - -15.9 ps (TNS -20.2 ps), on host_resp_rdata_q[12]; -2.2 ps on u_west_port.g_slot[3].read_q[2]
+   * - Hold, func FF
+     - +5.8 ps
+     - -0.0 ps
+   * - Setup and hold, shift
+     - setup +14.0 ps at SS, hold +5.8 ps at FF
+     - after the shift repair: setup +13.4 ps at SS, hold -2.2 ps at FF
+   * - Port skew, vclk, SS / TT / FF
+     - 35.7 / 44.3 / 49.0 ps
+     - 36.0 / 43.4 / 48.1 ps (the flow's measure)
+   * - Cells added, removed, moved
+     -
+     - 209 (163 of the patch, 18 isolation and 28 hold buffers), 17, 0
+   * - Detailed route of the patch, and the reroute after repair
+     -
+     - 315 nets changed, 1,872 violations in the first iteration, none after five; the reroute
+       finished clean in 20 minutes
+
+Sign-off of run C's layout matched the flow's figure to the picosecond (-62.8 ps against -62.7 ps on
+the same clock gate enable), so we expect sign-off to read run D close to the table above.
+
 What failed or is unchecked
 ---------------------------
 

@@ -304,8 +304,11 @@ foreach entry [lsort -unique $kept_dead] {
 note "[llength $swept] dead cells removed"
 
 # Placement
-# Each new cell aims at the mean of what it connects to: the driver of an existing net it reads, the
-# existing pins it drives, and the other new cells, which move together until they settle.
+# Each new cell aims at the median of what it connects to: the driver of an existing net it reads, the
+# existing pins it drives, and the other new cells, which move together until they settle. A register
+# pin that a new cell drives counts three times, so that the last gate of a patched path sits beside
+# its flop. The mean that we used first put the read path's last two gates 20 um east of their flop,
+# pulled there by one input from the far end of the dispatcher.
 set new_names [dict create]
 foreach inst $new_cells {
     dict set new_names [$inst getName] $inst
@@ -330,7 +333,14 @@ foreach inst $new_cells {
             if {[dict exists $new_names [$other_inst getName]]} {
                 dict lappend neighbours $name [$other_inst getName]
             } elseif {$output || [$other isOutputSignal]} {
-                dict lappend anchors $name [center $other_inst]
+                set weight 1
+                set other_master [$other_inst getMaster]
+                if {$output && ([$other_master isSequential] || [regexp {^(SDF|DFF)} [$other_master getName]])} {
+                    set weight 3
+                }
+                for {set copy 0} {$copy < $weight} {incr copy} {
+                    dict lappend anchors $name [center $other_inst]
+                }
             }
         }
         if {!$output} {
@@ -345,20 +355,23 @@ set all_anchors [concat {*}[dict values $anchors]]
 if {[llength $all_anchors] == 0} {
     error "apply: the new cells connect to nothing in the database"
 }
-proc mean_point {points} {
-    set x 0.0
-    set y 0.0
-    foreach point $points {
-        set x [expr {$x + [lindex $point 0]}]
-        set y [expr {$y + [lindex $point 1]}]
+proc median {values} {
+    set values [lsort -real $values]
+    set count [llength $values]
+    set middle [expr {$count / 2}]
+    if {$count % 2} {
+        return [lindex $values $middle]
     }
-    return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+    return [expr {([lindex $values [expr {$middle - 1}]] + [lindex $values $middle]) / 2.0}]
+}
+proc median_point {points} {
+    return [list [median [lmap point $points {lindex $point 0}]] [median [lmap point $points {lindex $point 1}]]]
 }
 set position [dict create]
-set middle [mean_point $all_anchors]
+set middle [median_point $all_anchors]
 foreach name [dict keys $new_names] {
     set points [dict get $anchors $name]
-    dict set position $name [expr {[llength $points] ? [mean_point $points] : $middle}]
+    dict set position $name [expr {[llength $points] ? [median_point $points] : $middle}]
 }
 for {set iteration 0} {$iteration < 50} {incr iteration} {
     foreach name [dict keys $new_names] {
@@ -367,7 +380,7 @@ for {set iteration 0} {$iteration < 50} {incr iteration} {
             lappend points [dict get $position $other]
         }
         if {[llength $points]} {
-            dict set position $name [mean_point $points]
+            dict set position $name [median_point $points]
         }
     }
 }
@@ -378,6 +391,72 @@ dict for {name inst} $new_names {
 }
 set removed_fillers [eco_place_cells $targets]
 note "[llength $removed_fillers] fillers removed under new cells: [lsort $removed_fillers]"
+
+# Isolation buffers
+# New cells that read an existing net add their pins and wire to paths that the start timed without
+# them. In the trials the read multiplexer's AO221 gate carried 17.8 fF, and an AND4 of the host
+# offset decode went from 6 loads to 16, which cost the pattern table's clock gate enables and the
+# holding register up to 63 ps, although neither changed. So where the driver's output has under 60 ps
+# of setup slack at the start, the new loads get a buffer beside the driver, which the existing loads
+# see as one small pin.
+set isolation_slack [setting ISOLATION_SLACK 60]
+set isolation_nets [dict create]
+foreach inst $new_cells {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set net [$iterm getNet]
+        if {![eco_signal_net $net]} continue
+        dict lappend isolation_nets [$net getName] $iterm
+    }
+}
+set isolation_count 0
+set isolation_targets {}
+dict for {net_name loads} $isolation_nets {
+    set net [$block findNet $net_name]
+    set driver ""
+    set start_loads 0
+    foreach iterm [$net getITerms] {
+        set other [$iterm getInst]
+        if {[lsearch -exact $new_cells $other] >= 0} continue
+        if {[$iterm isOutputSignal]} {
+            set driver $other
+            set driver_iterm $iterm
+        } elseif {[$iterm isInputSignal]} {
+            incr start_loads
+        }
+    }
+    if {$driver eq "" || $start_loads == 0} continue
+    set driver_pin [get_pins -quiet "[$driver getName]/[[$driver_iterm getMTerm] getName]"]
+    if {$driver_pin eq ""} {
+        error "apply: no timing pin for [$driver getName]/[[$driver_iterm getMTerm] getName]"
+    }
+    if {[eco_pin_slack $driver_pin max] >= $isolation_slack} continue
+    lassign [center $driver] dx dy
+    set moved [lmap iterm $loads {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+    set moved_iterms $loads
+    set isolation_buffer [expr {[llength $loads] > 3 ? "BUFx4_ASAP7_75t_R" : "BUFx2_ASAP7_75t_R"}]
+    set buffer ${prefix}_isolation_$isolation_count
+    insert_buffer -buffer_cell $isolation_buffer -load_pins $moved -location [list [expr {$dx / $dbu}] [expr {$dy / $dbu}]] \
+        -buffer_name $buffer -net_name ${buffer}_net
+    # the buffer's own name may carry a number that insert_buffer appends, so it is found by its net
+    set buffer_inst ""
+    foreach iterm [[[lindex $moved_iterms 0] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set buffer_inst [$iterm getInst]
+        }
+    }
+    if {$buffer_inst eq "" || [[$buffer_inst getMaster] getName] ne $isolation_buffer} {
+        error "apply: isolation buffer on $net_name not found"
+    }
+    lappend new_cells $buffer_inst
+    lappend isolation_targets [list $buffer_inst [expr {round($dx)}] [expr {round($dy)}]]
+    note "isolation: [$buffer_inst getName] beside [$driver getName] on $net_name for [join $moved { }]"
+    incr isolation_count
+}
+if {[llength $isolation_targets]} {
+    set removed_fillers [concat $removed_fillers [eco_place_cells $isolation_targets]]
+}
+note "isolation: $isolation_count buffers"
 foreach inst $new_cells {
     lassign [$inst getLocation] x y
     note [format "placed %s (%s) at (%.3f, %.3f)" [$inst getName] [[$inst getMaster] getName] \
