@@ -190,14 +190,42 @@ against the start as sign-off saw it (build/signoff_r12b).
 Sign-off of run C's layout matched the flow's figure to the picosecond (-62.8 ps against -62.7 ps on
 the same clock gate enable), so we expect sign-off to read run D close to the table above.
 
+Sign-off of run D
+-----------------
+
+``signoff run signoff/barrow_vpu_eco1.toml --release`` on run D (at 33980d0, build/signoff/barrow_vpu_eco1)
+failed slack and electrical (runs/eco1_signoff_excerpt.txt):
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 473 s
+           note: placement: frozen.except allows 17 changes
+           note: clock_tree: frozen.except allows 12 changes
+   FAIL  electrical   11 of 13 items passed, 1896 s
+           fail slew/func/SS: 21 pins over; worst u_west_port.g_slot[8].load_q[23]$_DFF_P_/SI 0.4725 ns (at most 0.32), eco1_cell_27/A 0.4515 ns (at most 0.32)
+   FAIL  slack        29 of 30 items passed, 1898 s
+           fail setup/func/SS: -0.01588 ns (at least 0), u_dispatch.host_offset_q[3]$_DFFE_PP_/QN to u_dispatch.host_resp_rdata_q[12]$_SDFFE_PN0P_/D; 2 of 15408 endpoints miss, by 0.02017 ns in all
+
+The setup figure is the final stage's to 0.1 ps. The worst slews sit on the output of the new flop
+illegal_opcode_q[0], an SDFHx1 that drives its own logic and, through the scan stitch, the chain's long
+link to the west port. The others are start nets whose drivers had 60 ps of slack or more and so got
+no isolation buffer for their new loads. The next run should buffer each new flop's scan link, decide
+isolation by slew as well as by slack, and give the read path's last two gates a stronger size or a
+single gate where the start had one.
+
+Own checks on run D (``make eco-checks``): the four-state bench with a read of ILLEGAL_INFO (XPROP PASS),
+the latency bench (LATENCY PASS, load 3 and permute 7 cycles in the farthest lane), and the scan
+simulation, which traced all 21 chains with the lengths it expected (16 to 18 at 1,600) and shifted the
+lane's 2 chains (SCAN PASS). The results of the top's scan shift, flat timing, correlation and the
+floorplan check are in the closing lines below.
+
 What failed or is unchecked
 ---------------------------
 
-* The incremental detailed route of one trial ran for 77 minutes and was stopped, and the next one
-  stopped with DRT-1231 (a pin without access point) on an untouched pattern-table flop. The stage's
-  answer follows the ECO notes of the sign-off's closing guide (destroy that net's wires too and route
-  again), and it has not yet finished on a real start.
-* The twelve new flops may not fit on one chain. The four top vclk chains hold about 1,596 flops each
-  (inferred from earlier run records, not yet traced on the rebuilt database), and the
-  specification's limit is 1,600, so they would have to be spread over three chains, four on each.
-* No sign-off, flat timing, scan simulation or DRC draw has been run on an ECO'd layout.
+* Setup (-15.9 ps) and slew (21 pins) of run D, above, so ECO 1 is not signed off.
+* No DRC draw with a further seed was run. One draw of the deck's 245 windows takes about 5.7 CPU
+  hours, so the ten draws that we want on the ECO'd GDS need a session of their own. The default draw
+  of run D's sign-off is the only DRC run on an ECO'd layout.
+* The earlier non-converging detailed route on a test database (1,956 violations after 64 iterations)
+  is not explained. None of the four runs on the final database showed it.
+* The seed 2 survivor in the crossing (busy stuck at 0) has no proof (doc/verification.rst).

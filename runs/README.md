@@ -118,3 +118,10 @@ beside this file.
 | hand-off of Release 1.2 (clean checkout) | ad74c02, run 10f and lane v8 | both | make handoff: 74 files with MANIFEST.csv, every file from checkout ad74c02 | | | | | | | top_trials_10.rst |
 | lane v8 rebuilt on a new machine (clean checkout, empty build folder) | 9ecf849 with 3e1bc05's documents | vpu_lane | GDS, full sign-off: SIGNOFF PASS vpu_lane, 28 passed, record 16 of 16 | +18.4 | 0 | +3.1 | 0 | 0 | 3,966.5 | lane_signoff.rst |
 | ECO 1 trials on the rebuild's routed top before its ECO rounds | 3463668 (work in progress) | barrow_vpu | patch applied (179 cells added, 24 removed, 0 moved); incremental detailed route stopped once after 77 min and once by DRT-1231 | | | | | | | eco1_trials.rst |
+| Release 1.2's top rebuilt on a new machine, sign-off (build/signoff_r12) | c5bd650 | barrow_vpu | full sign-off of the rebuild: SIGNOFF FAIL barrow_vpu, 27 passed; one V1.S.2 marker at (154.76, 383.03), levels and record without a lane run on this machine | +2.9 | 0 | +5.8 (FF) | 0 | 1 | 8,099.5 | eco1_trials.rst |
+| lane v8 --release on the new machine | c5bd650 | vpu_lane | SIGNOFF PASS vpu_lane, 28 passed, record 16 of 16 | +18.4 | 0 | +3.1 | 0 | 0 | 3,966.5 | eco1_trials.rst |
+| Release 1.2's top rebuilt, last-fix line back (build/signoff_r12b) | b7984d5 | barrow_vpu | last fix, final, GDS; sign-off: SIGNOFF PASS barrow_vpu, 30 passed, record 18 of 18 | +2.9 | 0 | +5.8 (FF) | 0 | 0 | 8,099.5 | eco1_trials.rst |
+| ECO 1 run A on the rebuild's final database (before the last fix) | c5bd650 | barrow_vpu | apply (182 cells added, 24 removed, 0 moved), detailed route clean in 5 iterations; func SS after routing (flow's extraction) | -125.5 | -1,334.8 | +0.8 (FF) | | 0 (router) | | eco1_trials.rst |
+| ECO 1 run B (late inputs last) | b7984d5 | barrow_vpu | apply (193 cells), route clean, repair; func SS after repair | -89.4 | -1,444.6 | -0.3 (FF) | | 0 (router) | | eco1_trials.rst |
+| ECO 1 run C (median placement, isolation by distance) | work in progress before 33980d0 | barrow_vpu | through GDS (196 cells added); sign-off stopped after slack: setup -62.8 ps on 52 endpoints, slew and clock-pin slew misses | -62.8 | -1,121 | | | 0 (router) | | eco1_trials.rst |
+| ECO 1 run D (isolation by slack) | 33980d0 | barrow_vpu | through GDS (209 cells added, 17 removed, 0 moved); signoff run --release: SIGNOFF FAIL barrow_vpu_eco1 on slack (-15.9 ps, 2 endpoints) and electrical (21 slew pins); frozen, equiv, LVS pass | -15.9 | -20.2 | +1.0 (FF, flow) | | see record | | eco1_trials.rst, eco1_signoff_excerpt.txt |
