@@ -193,6 +193,12 @@ the same clock gate enable), so we expect sign-off to read run D close to the ta
 Sign-off of run D
 -----------------
 
+.. image:: eco1_run_d.png
+   :width: 150
+
+Run D's layout (drawn by flow/picture.py): the ECO's cells in red, in the north strip above lanes 6
+and 7, among the dispatcher (green) and the AHB slave with its crossing (purple).
+
 ``signoff run signoff/barrow_vpu_eco1.toml --release`` on run D (at 33980d0, build/signoff/barrow_vpu_eco1)
 failed slack and electrical (runs/eco1_signoff_excerpt.txt):
 
@@ -216,8 +222,18 @@ single gate where the start had one.
 Own checks on run D (``make eco-checks``): the four-state bench with a read of ILLEGAL_INFO (XPROP PASS),
 the latency bench (LATENCY PASS, load 3 and permute 7 cycles in the farthest lane), and the scan
 simulation, which traced all 21 chains with the lengths it expected (16 to 18 at 1,600) and shifted the
-lane's 2 chains (SCAN PASS). The results of the top's scan shift, flat timing, correlation and the
-floorplan check are in the closing lines below.
+lane's 2 chains (SCAN PASS). The top's 21 chains then shifted with
+those lengths and captured as predicted (SCAN PASS), the correlation report passed and the top
+floorplan check passed. Flat timing (build/flat_eco1) failed: func SS -15.9 ps as in sign-off, four
+lane budget rows over (ctl_ into lanes 0 and 1 at 646.4 and 645.3 ps against 600 ps, tw_ at 624.7
+and 618.0 ps), and negative slack at shift FF. We have not run flat timing on Release 1.2's rebuild,
+so we do not know yet whether the rows over come from the ECO or from the rebuild, which is not
+identical to run 10f.
+
+The final verdict was SIGNOFF FAIL barrow_vpu_eco1, 27 passed, failed slack, clocks (clock-pin slew
+62.0 ps at TT against 60 ps on 7 pins of a leaf that took new flops), electrical and record (an error,
+since this configuration has no recorded figures yet). frozen, goals (6 of 6), drc in the default
+draw, lvs, equiv, rtl, gatesim and mutants passed.
 
 What failed or is unchecked
 ---------------------------

@@ -120,7 +120,17 @@ at 33980d0) fails on two checks; its verdict line is in runs/eco1_signoff_excerp
 (17 removed gates and 12 new flops, each listed), as do equivalence with the patched RTL, LVS,
 placement, crossings and corners.
 
+The run's verdict is SIGNOFF FAIL barrow_vpu_eco1, 27 passed, failed slack, clocks, electrical and
+record; goals (cells added 209 of 230 at most, none moved), DRC in the default draw, gate simulation
+and mutants pass. `make eco-checks` passed the four-state, latency and scan simulations (21 chains),
+the correlation report and the floorplan check, and failed flat timing (the setup miss, four lane
+budget rows over for lanes 0 and 1, and shift FF).
+
 Open, with the cause of each as far as we know it:
+
+* Clock-pin slew: 62.0 ps at TT against 60 ps on 7 pins of the leaf that took four new flops.
+* Flat timing's lane budget rows for lanes 0 and 1 (ctl_ up to 646.4 ps against 600 ps). Flat timing of
+  Release 1.2's rebuild has not been run, so it is not known whether the ECO or the rebuild moved them.
 
 * Setup, func SS: -15.9 ps from host_offset_q[3] to host_resp_rdata_q[12], 2 of 15,408 endpoints, by
   20.2 ps in all. The patch appends two gates to the read multiplexer's output where the start had one,
