@@ -160,8 +160,10 @@ Inputs are driven by BUFx2_ASAP7_75t_R in the block's timing.
      -
 
 In shift mode both clocks run at 100 MHz, scan_en and scan_mode are 1, every vclk port has 510 ps and
-the scan and AHB ports 2.0 ns. The reset pins are asynchronous and reach only the first flop of their
-reset synchronizer, which the block bounds to one vclk period from the pin.
+the scan and AHB ports 2.0 ns. In this mode scan_mode bypasses the reset synchronizers, so each reset
+pin drives the synchronous reset of its whole domain. The block times each pin with a maximum delay of
+1,017 ps and no hold check, so the tester must change it at least that long before a clock edge and
+never at an edge.
 
 The hand-off SDC of each mode carries these budgets as plain commands with the reference register of
 each clock resolved (the register nearest the mean arrival at SS, TT and FF), so it reads in any SDC
@@ -181,19 +183,19 @@ any time. Both clocks must run during either reset.
      - Minimum low
      - Behaviour at the ports
    * - vrst_n
-     - 32 vclk cycles
+     - 32 vclk cycles and 5 hclk cycles
      - ops_ready is low from the second edge after the first edge that samples vrst_n low, st_valid
        from the third. After release, ops_ready is high again from the sixth edge, and the first op
        can transfer at the seventh, when every lane is out of reset. The AHB side keeps running, and
        accesses that must cross are answered with ERROR while the vclk side is in reset.
    * - hrst_n
      - 8 hclk cycles
-     - The AHB slave answers every transfer during its reset with a two-cycle ERROR. Ops, loads and
-       stores go on.
+     - The AHB slave answers every NONSEQ or SEQ transfer during its reset with a two-cycle
+       ERROR. Ops, loads and stores go on.
 
 A vclk reset alone is an interface event for the core. The core must cancel the loads and stores of
-every op that it transferred before ops_ready fell, because loads and stores are matched to ops by
-order alone (Barrow-VPU interface, section Resets).
+every op that it transferred up to the second edge after the first edge that samples vrst_n low,
+because loads and stores are matched to ops by order alone (Barrow-VPU interface, section Resets).
 
 Load-store unit
 ---------------
@@ -208,7 +210,8 @@ these rules (Barrow-VPU interface, section Load-store unit rules).
 * A store transfers at the first edge at which st_valid and st_ready are both high, and is written to
   memory then. Once st_valid is high, st_data holds until the store transfers.
 * After vrst_n is asserted, the LSU delivers no load for the ops that the core cancelled. A store that
-  still transfers before st_valid falls is a real transfer and is written to memory.
+  transfers up to the third edge after the first edge that samples vrst_n low is a real transfer and
+  is written to memory.
 
 With st_ready held high the block takes one op per cycle. When st_ready stays low, the six store
 credits run out and ops_ready falls before the store queue can overflow.

@@ -93,7 +93,7 @@ BUFx2_ASAP7_75t_R. Outputs are loaded with 5 fF on the west edge and 10 fF on th
      - 1
      -
      -
-     - AHB clock, 245.76 MHz, asynchronous to vclk.
+     - AHB clock, 245.76 MHz at most, asynchronous to vclk.
    * - hrst_n
      - in
      - 1
@@ -341,9 +341,9 @@ The testbench models the core's LSU by these rules.
   memory at delivery, and it delivers a load only after every earlier store (in op order) that writes
   one of its addresses has transferred on the store port. Stores are written to memory when they
   transfer and are matched in op order to the ops with st_en.
-* When the core asserts vrst_n, it cancels the loads and stores of every op that it transferred before
-  ops_ready fell. The LSU delivers no further load for those ops. A store that still transfers before
-  st_valid falls is a real transfer and is written to memory.
+* When the core asserts vrst_n, it cancels the loads and stores of every op that it transferred at edge
+  f+2 or earlier (section Resets). The LSU delivers no further load for those ops. A store that
+  transfers at edge f+3 or earlier is a real transfer and is written to memory.
 
 
 Registers
@@ -467,9 +467,9 @@ AHB-Lite behaviour
   in the last cycle of an OKAY read, and it keeps its value in every cycle outside the data phase of a
   read.
 * Twiddle accesses (reads and writes, broadcast included) get ERROR while SWAP_ARMED is 1.
-* ID is answered on the hclk side, and size, alignment and unmapped errors are decided there too.
-  Every other access is carried to the vclk side and waits with ahb_hreadyout low until it is done
-  there. The number of wait states is not fixed.
+* ID is answered on the hclk side, and size, alignment and unmapped errors and broadcast reads are
+  decided there too. Every other access is carried to the vclk side and waits with ahb_hreadyout low
+  until it is done there. The number of wait states is not fixed.
 
 
 Crossing
@@ -498,17 +498,18 @@ Resets
 Both resets are synchronous. Each pin goes through three flops in its own domain, a two-flop
 synchronizer and one more flop that drives the reset of the domain. If the first edge that samples the
 pin low is f and the first that samples it high is r, the logic behind the pin is reset at the edges
-f+3 to r+2. Both clocks must run during either reset. The minimum lengths are these:
+f+3 to r+2. Both clocks must run during either reset. Outside the resets either clock may stop while
+no AHB access is in flight. The minimum lengths are these:
 
-* vrst_n low for at least 32 vclk cycles.
+* vrst_n low for at least 32 vclk cycles and at least 5 hclk cycles.
 * hrst_n low for at least 8 hclk cycles.
 
 They cover the return of the crossing to idle. Counted from the first edge at which the vclk side is in
 reset, the reset state reaches the hclk side in at most three hclk cycles, the aborted request is
-dropped one hclk cycle later, and the vclk side sees it low within three vclk cycles. This is about
-20 ns in all, against the 32.6 ns of 32 vclk cycles for which the vclk side stays in reset. An hclk
-reset drops the request at its first edge, and the vclk side drops its acknowledge, which then reaches
-the hclk side within three hclk cycles, well inside 8.
+dropped one hclk cycle later, and the vclk side sees it low within three vclk cycles. At 245.76 MHz
+this is about 20 ns in all, against the 32.6 ns of 32 vclk cycles for which the vclk side stays in
+reset. An hclk reset drops the request at its first edge, and the vclk side drops its acknowledge,
+which then reaches the hclk side within three hclk cycles, well inside 8.
 
 vclk reset alone
 ~~~~~~~~~~~~~~~~
@@ -544,8 +545,8 @@ Let h be the first hclk edge that samples hrst_n low and k the first that sample
 * The AHB slave and the hclk side of the crossing are reset at the edges h+3 to k+2. An
   address-phase detector that is not held by the reset watches the bus throughout. Every transfer
   whose address phase is taken at edges h+3 to k+2 gets a two-cycle ERROR, and so does every transfer
-  whose data phase is still open at edge h+3. An address phase at edge k+3 or later is served
-  normally.
+  whose data phase has not ended by edge h+3. A data phase that ends at edge h+3 keeps its response.
+  An address phase at edge k+3 or later is served normally.
 * An access cut off by the reset may or may not take effect on the vclk side. If it does, it takes effect
   at a vclk edge before the hclk side takes the address phase at edge k+3.
 * Nothing on the vclk side is reset. Ops, loads and stores go on.
@@ -632,8 +633,8 @@ Where requests meet
        a nonzero OPCODE or the reverse. STATUS and ILLEGAL_INFO are separate reads, and an illegal op
        can come between them.
    * - AHB access during a reset
-     - As the section Resets says. During an hclk reset every transfer gets ERROR. During a vclk
-       reset every access that must cross gets ERROR, and ID still answers OKAY.
+     - As the section Resets says. During an hclk reset every NONSEQ or SEQ transfer gets ERROR.
+       During a vclk reset every access that must cross gets ERROR, and ID still answers OKAY.
    * - ops_ready low
      - No op is transferred while ops_ready is low, whatever ops_valid does. Loads still arrive and
        free queue entries, and stores still leave and return credits.

@@ -238,7 +238,7 @@ platform at `$FLOW_HOME/platforms/asap7`.
 |---|---|
 | `make ci` | The test command (about 20 minutes, its steps side by side): model self-test and case check, lint in Yosys and Verilator, the checks of the budget-view and correlation scripts on made-up inputs, `signoff run --only lock,design,bench,coverage,mutants` at both levels, `--only lock,design,bench` on the ECO configuration with its patched copy, the lane flow through placement with its floorplan check and the gate on unconstrained endpoints, unmatched constraints, macros and supplies, the top placed on the placed lane's abstract with its floorplan check, and `signoff run --early` on both placed databases |
 | `make` | Every result from the committed files: both levels through GDS and the lane's abstract and budget views, the top (repaired against the budget views) with two ECO rounds, the useful-skew stage, two closing rounds, the launching-flop ECO, the lane-budget stage, the measured-view closing stage and the last-fix list (`TOP_ECO=7`) |
-| `make handoff` | The hand-off views of Release 1.3 in build/handoff: the ECO'd top and the lane of Release 1.2, each as GDS, LEF, Liberty at SS, TT and FF (one corner a session), netlist, SPEF and SDC. `make handoff-release12` gives Release 1.2's in build/handoff_release12 |
+| `make handoff` | The hand-off views of Release 1.3 in build/handoff: the ECO'd top, which is not signed off, as GDS, LEF, netlist, SPEF and SDC (no Liberty view, as the integration notes explain in Hand-off views), and the lane of Release 1.2 as GDS, LEF, Liberty at SS, TT and FF (one corner a session), netlist, SPEF and SDC. `make handoff-release12` gives Release 1.2's in build/handoff_release12 |
 | `make eco-gds` | ECO 1 on Release 1.2's final top (flow/eco.mk): the patched copy of the RTL, its synthesis, the patch, and the stages apply, route, repair in each mode, reroute, final and GDS in build/barrow_vpu_eco1 |
 | `make eco-checks` | The project's own checks of the ECO'd top: four-state and latency benches on the patched RTL, scan shift with the new chain lengths, flat timing, correlation and the floorplan check |
 | `make eco-drc-draws` | Sign-off's DRC on the ECO'd GDS with seeds 1 to 10 (`ECO_DRC_SEEDS`), two at a time, and a table of the draws; each draw takes about half an hour at 14 threads |
